@@ -59,3 +59,8 @@ output_ns = [0.0, 4.0]
 figure = "throughput_efficiency"
 value = "bench_ideal_cycles / bench_cycles"
 min = 0.95
+
+# outline fixed at RTL freeze: the base die of 351.702 x 271.080 um; the north die lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 95340
