@@ -103,22 +103,30 @@ check-floorplan: $(FLOW_DIR)/9_placed.odb
 early: $(FLOW_DIR)/9_placed.odb
 	signoff run signoff/bru.toml -D variant=$(VARIANT) --early $(FLOW_DIR)/placed.def
 
-# Full build from a clean checkout: synthesis and layout of both floorplans to GDS, then sign-off of
-# each and the project's own checks of the layouts.
-SIGNOFF_TREE := $(realpath $(BUILD))/flow/checkout
+# Full build from a clean checkout: synthesis and layout of both floorplans to GDS, the whole
+# sign-off of each, and the project's own checks of the layouts. It runs in the checkout itself and
+# refuses one with changes, so that its figures belong to one commit. Thread counts are pinned, so
+# that a run reproduces the figures in runs/signoff.csv. RECORD names the floorplans whose figures
+# the run writes to runs/signoff.csv (for example RECORD=north); the others are compared with it.
+SIGNOFF_RUN_JOBS ?= 4
+RECORD ?=
 
 signoff:
-	rm -rf $(SIGNOFF_TREE)
-	git worktree prune
-	git worktree add --detach $(SIGNOFF_TREE) HEAD
-	ln -s $(realpath $(BUILD)) $(SIGNOFF_TREE)/build
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "make signoff: the checkout has changes"; git status --short; exit 1; }
+	@mkdir -p $(BUILD) && git rev-parse HEAD > $(BUILD)/signoff-commit.txt
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/north
-	$(MAKE) -C $(SIGNOFF_TREE) LANES=$(LANES) VARIANT=base layout
-	$(MAKE) -C $(SIGNOFF_TREE) LANES=$(LANES) VARIANT=north layout
-	cd $(SIGNOFF_TREE) && signoff run signoff/bru.toml
-	cd $(SIGNOFF_TREE) && signoff run signoff/bru.toml -D variant=north
-	$(MAKE) -C $(SIGNOFF_TREE) LANES=$(LANES) check-layout
-	git worktree remove --force $(SIGNOFF_TREE)
+	$(MAKE) LANES=$(LANES) synth
+	$(MAKE) -j 2 LANES=$(LANES) signoff-layout-base signoff-layout-north
+	$(MAKE) -j 2 LANES=$(LANES) signoff-run-base signoff-run-north
+	$(MAKE) LANES=$(LANES) check-layout
+	@echo "make signoff: both floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
+
+signoff-layout-%:
+	$(MAKE) LANES=$(LANES) VARIANT=$* layout
+
+signoff-run-%:
+	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) \
+	    --out $(BUILD)/signoff/bru-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
 
 # the project's own checks of both routed layouts
 check-layout:
