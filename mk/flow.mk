@@ -116,13 +116,11 @@ signoff:
 	@mkdir -p $(BUILD) && git rev-parse HEAD > $(BUILD)/signoff-commit.txt
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/north
 	$(MAKE) LANES=$(LANES) synth
-	$(MAKE) -j 2 LANES=$(LANES) signoff-layout-base signoff-layout-north
+	$(MAKE) LANES=$(LANES) VARIANT=base layout
+	$(MAKE) LANES=$(LANES) VARIANT=north layout
 	$(MAKE) -j 2 LANES=$(LANES) signoff-run-base signoff-run-north
 	$(MAKE) LANES=$(LANES) check-layout
 	@echo "make signoff: both floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
-
-signoff-layout-%:
-	$(MAKE) LANES=$(LANES) VARIANT=$* layout
 
 signoff-run-%:
 	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) \
