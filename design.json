@@ -52,7 +52,8 @@
       "+test=apb_reset",
       "+test=apb",
       "+test=workload",
-      "+test=random"
+      "+test=random",
+      "+test=late"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 BENCH_BUILD  := $(BUILD)/bench
 BENCH_TOP    := bru_tb
-BENCH_RUNS   := small backtoback stress endskip boundary core_reset apb_reset apb workload random
+BENCH_RUNS   := small backtoback stress endskip boundary core_reset apb_reset apb workload random late
 BENCH_PERIOD ?= 0.9
 BENCH_TB     := $(wildcard tb/*.sv)
 BENCH_MODELS := $(wildcard models/*.sv)

@@ -273,6 +273,11 @@ def run_random(rng):
     return [random_tile(rng, 90 + n, rng.randint(1, 40)) for n in range(6)]
 
 
+# short tiles whose last target beat the bench holds until just before the previous tile ends
+def run_late(rng):
+    return [random_tile(rng, 110 + n, rng.randint(1, 4)) for n in range(12)]
+
+
 RUNS = {
     "small": (run_small, 11),
     "backtoback": (run_backtoback, 12),
@@ -284,6 +289,7 @@ RUNS = {
     "apb": (run_apb, 18),
     "workload": (run_workload, 19),
     "random": (run_random, 20),
+    "late": (run_late, 21),
 }
 
 

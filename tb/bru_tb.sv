@@ -162,6 +162,7 @@ module bru_tb;
   bit reset_hits = 1'b0;
   int hold_before_tile = -1;
   bit hold_release = 1'b0;
+  bit late_last_beat = 1'b0;
 
   // failures
   task automatic fail(input string message);
@@ -688,6 +689,12 @@ module bru_tb;
             where = $sformatf("at target beat 32 of tile %0d", tile_number[j]);
           end
         end
+        // The last target beat lands 28 down to 8 cycles before the previous tile's last
+        // sweep ends, so the tile starts in the gap while the previous records still drain.
+        if (late_last_beat && j > 0 && b == tile_last_beat[j] && tile_records[j] > 0 && chain_valid) begin
+          west_valid = 1'b0;
+          wait_edge(chain_end - (30 - 2 * ((j - 1) % 11 + 1)) - 1);
+        end
         send_beat(b, reset_here, where);
       end
     end
@@ -1042,6 +1049,10 @@ module bru_tb;
       end
       "random": begin
         stall_percent = 15;
+        run_plain();
+      end
+      "late": begin
+        late_last_beat = 1'b1;
         run_plain();
       end
       "workload": run_workload();
