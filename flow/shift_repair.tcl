@@ -22,5 +22,8 @@ if {$antennas} {
 check_wiring
 report_worst_slack -min > $report_dir/shift_hold.rpt
 report_tns -min >> $report_dir/shift_hold.rpt
+foreach corner $corners {
+    report_checks -corner $corner -path_delay min -format end -group_path_count 2000 > $report_dir/shift_hold_ends_$corner.rpt
+}
 
 save_stage 13_shift_repair

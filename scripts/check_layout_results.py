@@ -7,7 +7,7 @@ A figure that can't be read fails, and so does an own row that covers nothing.
 
     layout-setup-slack            negative setup slack at SS or FF, functional mode
     layout-hold-slack             negative hold slack at SS or FF, functional mode
-    layout-shift-hold-slack       negative hold slack in shift mode
+    layout-shift-hold-slack       negative hold slack at SS or FF, shift mode
     layout-router-drc             router markers after detailed routing or in the final check
     layout-unrouted-nets          signal nets of two or more pins without wires in the final DEF
     layout-route-overflow         global-route overflow
@@ -78,38 +78,76 @@ def covers(key, finding, names):
 
 
 # timing
-def worst_endpoint_slack(path):
-    slacks = figure(r"\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$", read_text(path), path, "endpoint slack")
-    return min(float(slack) for slack in slacks)
+ENDPOINT = re.compile(r"^(\S+) \((\S+)\)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
+GROUP = re.compile(r"^(min|max)_delay/(hold|setup) group \S.*$")
+TABLE_HEAD = re.compile(r"^(\s+Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
 
 
-def worst_slack(path, kind):
-    return float(figure(rf"^worst slack {kind} (-?\d+\.\d+)$", read_text(path), path, f"worst slack {kind}")[-1])
+def worst_endpoint_slack(path, kind):
+    # every line of the endpoint table is read, so that a slack in a form the pattern misses can't pass
+    slacks = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        line = line.rstrip()
+        group = GROUP.match(line)
+        endpoint = ENDPOINT.match(line)
+        if not line or TABLE_HEAD.match(line):
+            continue
+        if group:
+            if group.group(2) != kind:
+                raise Unreadable(f"{path}:{number} is a {group.group(2)} table, {kind} expected: {line!r}")
+            continue
+        if not endpoint:
+            raise Unreadable(f"{path}:{number} can't be read: {line!r}")
+        required, actual, slack = (float(value) for value in endpoint.group(3, 4, 5))
+        expected = actual - required if kind == "hold" else required - actual
+        if abs(expected - slack) > 0.015 or (endpoint.group(6) == "MET") != (slack >= 0):
+            raise Unreadable(f"{path}:{number} gives a slack that its delays don't: {line!r}")
+        slacks.append(slack)
+    if not slacks:
+        raise Unreadable(f"no endpoint slack in {path}")
+    return min(slacks)
+
+
+def summary_slacks(path):
+    figures = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        match = re.fullmatch(r"(worst slack|tns) (max|min) (-?\d+\.\d+)", line.strip())
+        if not match:
+            raise Unreadable(f"{path}:{number} can't be read: {line!r}")
+        figures[match.group(1), match.group(2)] = float(match.group(3))
+    return figures
+
+
+def summary_slack(path, delay):
+    figures = summary_slacks(path)
+    if ("worst slack", delay) not in figures:
+        raise Unreadable(f"no worst slack {delay} in {path}")
+    return figures["worst slack", delay]
+
+
+def check_corners(reports, kind, mode, own, prefix, summary, delay, report, findings):
+    worst = {}
+    for corner, tag in CORNERS.items():
+        path = os.path.join(reports, f"{prefix}_{corner}.rpt")
+        worst[corner] = worst_endpoint_slack(path, kind)
+        report(f"{kind} slack at {tag}, {mode} mode", f"{worst[corner]:.2f} ps", path)
+        if worst[corner] < 0:
+            findings.append(Finding(own, "slack", f"{kind}/{mode}/{tag}",
+                                    f"{kind} slack {worst[corner]:.2f} ps at {tag} in {mode} mode in {path}"))
+    summary = os.path.join(reports, summary)
+    overall = summary_slack(summary, delay)
+    if abs(overall - min(worst.values())) > 0.015:
+        raise Unreadable(f"{summary} gives {kind} slack {overall:.2f} ps, the endpoint reports "
+                         f"{min(worst.values()):.2f} ps")
 
 
 def check_timing(reports, report, findings):
-    for kind, own, delay in (("setup", "layout-setup-slack", "max"), ("hold", "layout-hold-slack", "min")):
-        worst = {}
-        for corner, tag in CORNERS.items():
-            path = os.path.join(reports, f"final_{kind}_ends_{corner}.rpt")
-            worst[corner] = worst_endpoint_slack(path)
-            report(f"{kind} slack at {tag}, functional mode", f"{worst[corner]:.2f} ps", path)
-            if worst[corner] < 0:
-                findings.append(Finding(own, "slack", f"{kind}/func/{tag}",
-                                        f"{kind} slack {worst[corner]:.2f} ps at {tag} in {path}"))
-        summary = os.path.join(reports, "final_wns.rpt")
-        overall = worst_slack(summary, delay)
-        if abs(overall - min(worst.values())) > 0.015:
-            raise Unreadable(f"{summary} gives {kind} slack {overall:.2f} ps, the endpoint reports "
-                             f"{min(worst.values()):.2f} ps")
-
-    # the shift session reports one figure over both corners
-    path = os.path.join(reports, "shift_hold.rpt")
-    shift = worst_slack(path, "min")
-    report("hold slack in shift mode, both corners", f"{shift:.2f} ps", path)
-    if shift < 0:
-        findings.append(Finding("layout-shift-hold-slack", "slack", "hold/shift/*",
-                                f"shift-mode hold slack {shift:.2f} ps in {path}"))
+    check_corners(reports, "setup", "func", "layout-setup-slack", "final_setup_ends", "final_wns.rpt", "max",
+                  report, findings)
+    check_corners(reports, "hold", "func", "layout-hold-slack", "final_hold_ends", "final_wns.rpt", "min",
+                  report, findings)
+    check_corners(reports, "hold", "shift", "layout-shift-hold-slack", "shift_hold_ends", "shift_hold.rpt",
+                  "min", report, findings)
 
 
 # router
@@ -157,7 +195,7 @@ def check_overflow(flow_dir, reports, report, findings):
         findings.append(Finding("layout-route-overflow", None, None, f"{path}: {warnings[-1]}"))
 
     # congestion reports are written only where routes overflow; older ones stand from earlier runs
-    start = os.path.getmtime(os.path.join(flow_dir, "10_clock_tree.odb"))
+    start = os.path.getmtime(os.path.join(flow_dir, "10_clock_tree.log"))
     for congestion in glob.glob(os.path.join(reports, "congestion*.rpt")):
         if os.path.getmtime(congestion) >= start and os.path.getsize(congestion):
             findings.append(Finding("layout-route-overflow", None, None, f"congestion reported in {congestion}"))
