@@ -164,6 +164,9 @@ module bru_tb;
   bit hold_release = 1'b0;
   bit late_last_beat = 1'b0;
 
+  // idle spell, watched by the probes bound below
+  bit idle_check = 1'b0;
+
   // failures
   task automatic fail(input string message);
     error_count++;
@@ -753,6 +756,14 @@ module bru_tb;
     expect_write(ADDR_CONTROL, 32'h1, 1'b0, "CONTROL");
   endtask
 
+  // Once the last record has left, every clock gate stays closed and no macro is enabled. The
+  // probes bound into the gates and the macro models end the run on any edge or enable.
+  task automatic idle_spell();
+    idle_check = 1'b1;
+    repeat (2 * sweep_cycles) core_step();
+    idle_check = 1'b0;
+  endtask
+
   // runs
   real apb_reset_phase [4] = '{0.5, 3.0, 5.5, 8.5};
 
@@ -1002,6 +1013,7 @@ module bru_tb;
   task automatic run_plain();
     enable_core();
     run_stream();
+    idle_spell();
     check_counters();
   endtask
 
@@ -1073,3 +1085,24 @@ module bru_tb;
   end
 
 endmodule
+
+
+module bru_idle_probe (
+  input logic clk,
+  input logic active
+);
+
+  always @(posedge clk) begin
+    if (bru_tb.idle_check && active) begin
+      $display("BENCH FAIL %m active while the block is idle (test %s, core edge %0d)", bru_tb.test_name, bru_tb.edge_count);
+      $fatal(1, "idle activity");
+    end
+  end
+
+endmodule
+
+bind bru_clock_gate bru_idle_probe u_idle_probe (.clk(gated_clock), .active(1'b1));
+bind fakeram_256x64 bru_idle_probe u_idle_probe (.clk(clk), .active(ce_in));
+bind fakeram_256x128 bru_idle_probe u_idle_probe (.clk(clk), .active(ce_in));
+bind fakeregfile_128x64 bru_idle_probe u_idle_probe (.clk(wclk), .active(ren_in | wen_in));
+bind fakeregfile_64x64 bru_idle_probe u_idle_probe (.clk(wclk), .active(ren_in | wen_in));
