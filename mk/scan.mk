@@ -8,13 +8,17 @@ SCAN_LOG     := $(SCAN_BUILD)/scan_shift.log
 SCAN_CELLS  := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
 SCAN_MACROS := $(sort $(wildcard models/*.sv))
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-only
 
 # the final stage writes the netlist beside its database
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb ;
 
 # chains traced in the routed netlist, then shifted through at the shift clock without timing
 scan-shift: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_BENCH)
+	@$(MAKE) --no-print-directory scan-shift-only
+
+# the same on the netlist as it stands, with no layout stage redone
+scan-shift-only:
 	@mkdir -p $(SCAN_BUILD)
 	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --models $(SCAN_CELLS) $(SCAN_MACROS) \
 	  --include $(SCAN_BUILD)/scan_chains.svh --wrappers $(SCAN_BUILD)/flavours.v --report $(SCAN_BUILD)/chains.txt \

@@ -106,3 +106,81 @@ reason = "held by the APB side from the request until the acknowledge returns, a
 scheme = "qualified"
 from = ["u_regs.snapshot"]
 reason = "held by the core from the acknowledge until the request falls, and taken by the APB side only when the synchronized acknowledge arrives"
+
+# own checks, each seen to fail on one planted fault
+
+[[fault]]
+name = "north_core_over_utilization"
+build = "python3 tests/faults/damage_def.py build/flow/north/placed.def crowd --every 5"
+command = "python3 scripts/check_floorplan.py --def build/flow/north/placed.def --settings flow/settings.tcl --variant north --lanes 1"
+says = "FAIL  utilization"
+needs = ["build/flow/north/placed.def"]
+
+[[fault]]
+name = "macro_off_row"
+build = "python3 tests/faults/damage_def.py build/flow/base/placed.def macro gen_ckpt[0].u_ckpt.u_macro --dy -1.0"
+command = "python3 scripts/check_floorplan.py --def build/flow/base/placed.def --settings flow/settings.tcl --variant base --lanes 1"
+says = "FAIL  north row flush with the north core edge"
+needs = ["build/flow/base/placed.def"]
+
+[[fault]]
+name = "macro_mirrored"
+build = "python3 tests/faults/damage_def.py build/flow/base/placed.def macro gen_ckpt[0].u_ckpt.u_macro --orient FS"
+command = "python3 scripts/check_floorplan.py --def build/flow/base/placed.def --settings flow/settings.tcl --variant base --lanes 1"
+says = "FAIL  north row orientations"
+needs = ["build/flow/base/placed.def"]
+
+[[fault]]
+name = "pin_off_side"
+build = "python3 tests/faults/damage_def.py build/flow/base/placed.def pin west_data[0] --dx 5"
+command = "python3 scripts/check_outline.py --def build/flow/base/placed.def --variant base"
+says = "FAIL build/flow/base/placed.def: pin edges, layers and spacing"
+needs = ["build/flow/base/placed.def"]
+
+[[fault]]
+name = "east_pin_one_track"
+build = "python3 tests/faults/damage_def.py build/flow/north/placed.def pin east_data[0] --dy 0.192"
+command = "python3 scripts/check_outline.py --compare build/flow/base/placed.def build/flow/north/placed.def"
+says = "FAIL west, east and south pins at the same places"
+needs = ["build/flow/base/placed.def", "build/flow/north/placed.def"]
+
+[[fault]]
+name = "scan_chain_six_percent_longer"
+build = "python3 tests/faults/damage_def.py build/flow/base/placed.def chain --percent 6"
+command = "python3 scripts/check_floorplan.py --def build/flow/base/placed.def --settings flow/settings.tcl --variant base --lanes 1"
+says = "FAIL  chain lengths"
+needs = ["build/flow/base/placed.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/damage_def.py build/flow/base/placed.def flavour --every 3"
+command = "python3 scripts/check_slvt.py build/flow/base/placed.def"
+says = "FAIL build/flow/base/placed.def: SLVT"
+needs = ["build/flow/base/placed.def"]
+
+[[fault]]
+name = "layout_results_unlisted_hold_miss"
+build = "python3 tests/faults/damage_report.py negative-hold build/flow/base/reports/final_hold_ends_fast.rpt build/flow/base/reports/final_wns.rpt"
+command = "python3 scripts/check_layout_results.py --flow-dir build/flow/base --name bru --variant base --pending signoff/pending"
+says = "(no pending row: layout-hold-slack"
+needs = ["build/flow/base/final.def"]
+
+[[fault]]
+name = "layout_results_unread_line"
+build = "python3 tests/faults/damage_report.py garble build/flow/base/reports/final_setup_ends_slow.rpt"
+command = "python3 scripts/check_layout_results.py --flow-dir build/flow/base --name bru --variant base --pending signoff/pending"
+says = "can't be read"
+needs = ["build/flow/base/final.def"]
+
+[[fault]]
+name = "reset_leaves_pslverr_unknown"
+patch = "tests/faults/xcheck_unreset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "scan_flop_without_clock"
+build = "python3 tests/faults/damage_netlist.py build/flow/base/final.v"
+command = "make scan-shift-only VARIANT=base"
+says = "SCAN FAIL chain"
+needs = ["build/flow/base/final.v"]
