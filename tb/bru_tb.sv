@@ -1101,7 +1101,7 @@ module bru_idle_probe (
 
 endmodule
 
-bind bru_clock_gate bru_idle_probe u_idle_probe (.clk(gated_clock), .active(1'b1));
+bind ICGx1_ASAP7_75t_R bru_idle_probe u_idle_probe (.clk(GCLK), .active(1'b1));
 bind fakeram_256x64 bru_idle_probe u_idle_probe (.clk(clk), .active(ce_in));
 bind fakeram_256x128 bru_idle_probe u_idle_probe (.clk(clk), .active(ce_in));
 bind fakeregfile_128x64 bru_idle_probe u_idle_probe (.clk(wclk), .active(ren_in | wen_in));
