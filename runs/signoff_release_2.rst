@@ -40,9 +40,22 @@ exactly from committed files on another machine.
      - 86,793 um2
      - 86,793 um2
 
-Base: the whole run was still going when this record was written (every check passed so far
-but ``drc``, ``mutants`` and the ones after them). Its verdict, and the project's own layout checks
-that ``make signoff`` runs last, are not part of this record.
+Base: SIGNOFF PASS, 29 checks passed, with ``record`` 18 of 18 items within 2% of the base rows
+that the earlier base run (signoff-full-2, layout from 208368c) wrote. The whole run took about
+two hours beside the north run.
+
+::
+
+  PASS  drc          3 of 3 items passed, 4166 s
+  PASS  slack        45 of 45 items passed, 4166 s
+  PASS  ir           2 of 2 items passed, 6911 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS bru-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own layout checks (floorplan, outline and pin comparison, SLVT share) then passed on
+both final layouts, and the run ended with::
+
+  make signoff: both floorplans signed off from commit a89f3594d6865335a1667cbe97e76e2a54241c34
 
 The commit a89f359 carries no ``[[fault]]`` entries and not the testbench's idle probes, which
 came later (runs faults-1 and the mutant draws in ``runs/mutants.rst``).
