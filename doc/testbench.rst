@@ -83,7 +83,11 @@ Mutant survivors
 ----------------
 
 Sign-off draws mutants from the RTL and runs every run on each. The survivors below were left
-by the draw of the default seed, with and without the ``late`` run. For each, the effect at
+by the draw of the default seed, with the ``late`` run and the idle probes. The probes, bound into
+the kit's clock-gate cell and the macro models, end a plain run on any gated-clock edge or macro
+enable during an idle spell of two sweeps after its last record, as the clock-gating section of
+the specification requires. They caught the loader's clock gate held open by its test enable,
+which had survived the earlier draws. For each, the effect at
 the ports was traced through the RTL.
 
 .. list-table::
@@ -113,12 +117,22 @@ the ports was traced through the RTL.
      - no input can show it at the ports. The bank then reads in every cycle without a write,
        but its read data are used only in the cycle after a requested read, because every
        read of a pair is sampled at the same lane offset. Only power shows the extra reads.
-   * - the test enable of the loader's clock gate held at 1 (``bru_clock_gate``)
-     - no input can show it at the ports. The gate's enable covers every cycle in which a
-       loader register changes, so a free-running loader clock changes no value. Only power
-       shows it.
+       The idle probes can't see it either, because the lane's clock gate stops the bank's
+       clock while the block is idle, so the held enable makes no access then.
    * - the CONTROL write taken in every state of the APB access, not only in the idle state
        (``bru_regs``)
      - no input that keeps to the APB protocol can show it. The extra write happens in the
        answering cycle of the same CONTROL write, whose ``apb_pwdata`` is stable by the
        protocol, and core-register transfers never carry the CONTROL address.
+
+The draw with seed 5 left nine survivors. Three are of the classes argued above: the pair
+register's ``record_start`` condition stuck or inverted for ``neg_mean_y_slot`` and ``r_slot``,
+and a replay bank's read enable held at 1. The other six have neither a test nor an argument yet
+and stand as open items:
+
+* the overflow of dL/dC to infinity in ``bru_lane_backward`` never taken (no bench case drives
+  a residual that large);
+* the read enable of remaining-color bank 2 inverted;
+* a wrong constant in the infinity test of a TF32 multiplier operand in the color gradients;
+* the loader's target write enable taken outside an accepted beat;
+* two faults of the configuration handshake's acknowledge in ``bru_regs``.
