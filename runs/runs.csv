@@ -15,5 +15,5 @@ power-grid-1,north,after the reset scan bypass fix,GDS,+5.4,0,+12.7,0,0,55531,65
 signoff-full-2,base,frozen RTL (a2ecbc0) with the capped supply vias and the reworked grid (208368c),GDS,+12.4 (func SS),0,+10.4 (FF),0,0 (sign-off deck; router 0),55335,59.5,whole sign-off: SIGNOFF PASS,signoff_full_base_2.rst
 signoff-full-north-1,north,frozen RTL (a2ecbc0) with the capped supply vias and the reworked grid (208368c),GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),55171,65.2,whole sign-off: 28 passed; record not written (pending),signoff_full_north_1.rst
 drc-caps-1,base,layout-3 global route rerouted in a scratch folder with the supply V1 caps,detail route,+1.2,0,+13.3,0,0 (router); V1.S.3 194 -> 0 on 73 windows,55764,59.5,layout tool and the kit's DRC deck on sampled windows,drc_via_caps.rst
-release-2,base,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+12.4 (func SS),0,+10.4 (FF),0,0 (sign-off deck; router 0),15354,59.5,whole sign-off: SIGNOFF PASS (record within 2%),signoff_release_2.rst
-release-2,north,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),15190,65.2,whole sign-off: SIGNOFF PASS (record written),signoff_release_2.rst
+release-2,base,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+12.4 (func SS),0,+10.4 (FF),0,0 (sign-off deck; router 0),55335,59.5,whole sign-off: SIGNOFF PASS (record within 2%),signoff_release_2.rst
+release-2,north,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),55171,65.2,whole sign-off: SIGNOFF PASS (record written),signoff_release_2.rst
