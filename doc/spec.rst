@@ -187,8 +187,8 @@ reset, so that gated registers see the edges that reset them. ``west_ready``, ``
 Clock gates (the kit's ICG cell behind ``bru_clock_gate``) stop each idle lane, the reduction
 and the loader. The enables come from the sequencer's always-on logic and cover every pair still
 in a pipeline. Once the last record of the last tile has left and no beat is offered, every
-gate is closed and no macro is enabled. The clock tree is built from a root at the centre of the core, with the SRAM clock
-pins balanced with the registers that talk to them.
+gate is closed and no macro is enabled. The clock tree is built from a root at the centre of the
+core, with the SRAM clock pins balanced with the registers that talk to them.
 
 Test
 ----

@@ -87,8 +87,8 @@ by the draw of the default seed, with the ``late`` run and the idle probes. The 
 the kit's clock-gate cell and the macro models, end a plain run on any gated-clock edge or macro
 enable during an idle spell of two sweeps after its last record, as the clock-gating section of
 the specification requires. They caught the loader's clock gate held open by its test enable,
-which had survived the earlier draws. For each, the effect at
-the ports was traced through the RTL.
+which had survived the earlier draws. For each survivor, the effect at the ports was traced
+through the RTL.
 
 .. list-table::
    :header-rows: 1
