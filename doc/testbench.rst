@@ -82,13 +82,16 @@ the previous tile both bound the schedule.
 Mutant survivors
 ----------------
 
-Sign-off draws mutants from the RTL and runs every run on each. The survivors below were left
-by the draw of the default seed, with the ``late`` run and the idle probes. The probes, bound into
-the kit's clock-gate cell and the macro models, end a plain run on any gated-clock edge or macro
-enable during an idle spell of two sweeps after its last record, as the clock-gating section of
-the specification requires. They caught the loader's clock gate held open by its test enable,
-which had survived the earlier draws. For each survivor, the effect at the ports was traced
-through the RTL.
+The bench observes the block at its ports alone. The idle test (``make bench-idle``) builds the
+same bench with the probes of ``tests/idle`` added. They are bound into the kit's clock-gate cell
+and the macro models, and end a plain run on any gated-clock edge or macro enable during the idle
+spell of two sweeps after its last record, as the clock-gating section of the specification
+requires. The planted fault ``loader_gate_open_while_idle`` (the loader's clock gate held open by
+its test enable) fails it.
+
+Sign-off draws mutants from the RTL and runs every bench run on each, without the idle probes.
+The survivors below were left by the draw of the default seed. For each survivor, the effect at
+the ports was traced through the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +122,10 @@ through the RTL.
        read of a pair is sampled at the same lane offset. Only power shows the extra reads.
        The idle probes can't see it either, because the lane's clock gate stops the bank's
        clock while the block is idle, so the held enable makes no access then.
+   * - the test enable of the loader's clock gate held at 1 (``bru_top``)
+     - no input can show it at the ports, because the loader's registers hold their values
+       while their enables are low and only power shows the extra edges. The idle test catches
+       it (planted fault ``loader_gate_open_while_idle``).
    * - the CONTROL write taken in every state of the APB access, not only in the idle state
        (``bru_regs``)
      - no input that keeps to the APB protocol can show it. The extra write happens in the

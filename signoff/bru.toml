@@ -184,3 +184,9 @@ build = "python3 tests/faults/damage_netlist.py build/flow/base/final.v"
 command = "make scan-shift-only VARIANT=base"
 says = "SCAN FAIL chain"
 needs = ["build/flow/base/final.v"]
+
+[[fault]]
+name = "loader_gate_open_while_idle"
+patch = "tests/faults/idle_gate_open.patch"
+command = "make bench-idle-small"
+says = "active while the block is idle"

@@ -757,7 +757,8 @@ module bru_tb;
   endtask
 
   // Once the last record has left, every clock gate stays closed and no macro is enabled. The
-  // probes bound into the gates and the macro models end the run on any edge or enable.
+  // bench sees only the ports; the idle test (tests/idle) adds probes on the gates and the macro
+  // models that end the run on any gated edge or macro enable while idle_check is set.
   task automatic idle_spell();
     idle_check = 1'b1;
     repeat (2 * sweep_cycles) core_step();
@@ -1086,23 +1087,3 @@ module bru_tb;
 
 endmodule
 
-
-module bru_idle_probe (
-  input logic clk,
-  input logic active
-);
-
-  always @(posedge clk) begin
-    if (bru_tb.idle_check && active) begin
-      $display("BENCH FAIL %m active while the block is idle (test %s, core edge %0d)", bru_tb.test_name, bru_tb.edge_count);
-      $fatal(1, "idle activity");
-    end
-  end
-
-endmodule
-
-bind ICGx1_ASAP7_75t_R bru_idle_probe u_idle_probe (.clk(GCLK), .active(1'b1));
-bind fakeram_256x64 bru_idle_probe u_idle_probe (.clk(clk), .active(ce_in));
-bind fakeram_256x128 bru_idle_probe u_idle_probe (.clk(clk), .active(ce_in));
-bind fakeregfile_128x64 bru_idle_probe u_idle_probe (.clk(wclk), .active(ren_in | wen_in));
-bind fakeregfile_64x64 bru_idle_probe u_idle_probe (.clk(wclk), .active(ren_in | wen_in));
