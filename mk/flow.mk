@@ -19,8 +19,8 @@ include tools/flow.mk
 # stage is redone when an input's content changes, not when its date does.
 define content_hash
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; { echo "$(1)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
