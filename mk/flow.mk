@@ -108,8 +108,11 @@ early: $(FLOW_DIR)/9_placed.odb
 # refuses one with changes, so that its figures belong to one commit. Thread counts are pinned, so
 # that a run reproduces the figures in runs/signoff.csv. RECORD names the floorplans whose figures
 # the run writes to runs/signoff.csv (for example RECORD=north); the others are compared with it.
+# RELEASE=1 runs both at the release bars. The hand-off views are written and read back first, and
+# the planted faults of the sign-off configuration damage copies of them.
 SIGNOFF_RUN_JOBS ?= 4
 RECORD ?=
+RELEASE ?=
 
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "make signoff: the checkout has changes"; git status --short; exit 1; }
@@ -118,12 +121,14 @@ signoff:
 	$(MAKE) LANES=$(LANES) synth
 	$(MAKE) LANES=$(LANES) VARIANT=base layout
 	$(MAKE) LANES=$(LANES) VARIANT=north layout
+	$(MAKE) LANES=$(LANES) VARIANT=base handoff
+	$(MAKE) LANES=$(LANES) VARIANT=north handoff
 	$(MAKE) -j 2 LANES=$(LANES) signoff-run-base signoff-run-north
 	$(MAKE) LANES=$(LANES) check-layout
 	@echo "make signoff: both floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
 
 signoff-run-%:
-	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) \
+	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
 	    --out $(BUILD)/signoff/bru-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
 
 # the project's own checks of both routed layouts

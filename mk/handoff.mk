@@ -3,12 +3,14 @@ HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_SDC     := $(HANDOFF_WORK)/bru_func_views.sdc
 HANDOFF_THREADS ?= 4
 HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,bru_top.gds bru_top.v bru_top.lef bru_top_SS.lib bru_top_FF.lib \
-                   bru_top_SS.spef bru_top_FF.spef bru_func.sdc bru_shift.sdc)
+                   bru_top_SS.spef bru_top_FF.spef bru_func_SS.sdc bru_func_FF.sdc bru_shift_SS.sdc bru_shift_FF.sdc)
 
-.PHONY: handoff handoff-pins
+.PHONY: handoff handoff-views handoff-readback handoff-pins
 
 # the layout is finished first, with the flow's own settings
-handoff: $(FLOW_DIR)/final.gds $(HANDOFF_FILES)
+handoff: handoff-views $(HANDOFF_DIR)/readback.rpt
+
+handoff-views: $(FLOW_DIR)/final.gds $(HANDOFF_FILES)
 
 $(HANDOFF_DIR)/bru_top.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -16,10 +18,6 @@ $(HANDOFF_DIR)/bru_top.gds: $(FLOW_DIR)/final.gds
 
 # the final stage writes the netlist beside its database
 $(HANDOFF_DIR)/bru_top.v: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -40,7 +38,76 @@ $(HANDOFF_DIR)/bru_top_FF.lib $(HANDOFF_DIR)/bru_top_FF.spef &: \
 	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
 	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/fast.log 2>&1 || { tail -30 $(HANDOFF_WORK)/fast.log; exit 1; }
 
-$(HANDOFF_FILES): PNR_THREADS = $(HANDOFF_THREADS)
+# Each mode at each corner is timed on the final database with the project's constraints, which
+# the session writes out as it holds them, with the port budgets' reference pins resolved. A fresh
+# session then times it from the hand-off netlist, parasitics and constraints alone, and its port
+# slacks must agree within 1 ps. A warning while it reads the constraints fails it too.
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES   := func shift
+HANDOFF_SLACKS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(mode)_$(corner).slack))
+
+define handoff_read
+$(HANDOFF_WORK)/project_$(1)_$(2).slack $(HANDOFF_WORK)/bru_$(1)_$(3)_written.sdc &: $(FLOW_DIR)/final.odb \
+  constraints/bru_$(1).sdc flow/handoff_read.tcl $(FLOW_COMMON) $(HANDOFF_DIR)/bru_top_$(3).spef
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=project HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $$(PNR_RUN) flow/handoff_read.tcl > $(HANDOFF_WORK)/project_$(1)_$(2).log 2>&1 || { tail -30 $(HANDOFF_WORK)/project_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/bru_$(1)_$(3).sdc: $(HANDOFF_WORK)/bru_$(1)_$(3)_written.sdc
+	{ echo "# $(1) mode of bru_top at the $(2) corner ($(3)), $(VARIANT) floorplan"; \
+	  echo "# written by make handoff (flow/handoff_read.tcl) from constraints/bru_$(1).sdc in a timing"; \
+	  echo "# session of the final layout with its extracted parasitics; times in ps, loads in fF"; \
+	  echo "# port budgets count from -reference_pin, the register clock pin nearest the mean clock arrival"; \
+	  cat $$<; } > $$@
+	@! grep -q -e 'at_mean_arrival' -e '^source' $$@
+
+$(HANDOFF_WORK)/views_$(1)_$(2).slack: $(HANDOFF_WORK)/project_$(1)_$(2).slack flow/handoff_read.tcl $(FLOW_COMMON) \
+  $(HANDOFF_DIR)/bru_top.v $(HANDOFF_DIR)/bru_top_$(3).spef $(HANDOFF_DIR)/bru_$(1)_$(3).sdc
+	$$(call handoff_views_session,$(1),$(2))
+endef
+
+define handoff_views_session
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=views HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(PNR_RUN) flow/handoff_read.tcl > $(HANDOFF_WORK)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -30 $(HANDOFF_WORK)/views_$(1)_$(2).log; rm -f $(HANDOFF_WORK)/views_$(1)_$(2).slack; exit 1; }
+	@! awk '/^handoff: reading /{on=1} /^handoff: read /{on=0} on && /WARNING|ERROR/' $(HANDOFF_WORK)/views_$(1)_$(2).log | grep . \
+	  || { echo "warnings while the hand-off constraints were read"; rm -f $(HANDOFF_WORK)/views_$(1)_$(2).slack; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_read,$(mode),$(corner),$(if $(filter slow,$(corner)),SS,FF)))))
+
+$(HANDOFF_WORK)/abstract.log: $(HANDOFF_SLACKS) flow/handoff_abstract.tcl $(HANDOFF_DIR)/bru_top.lef \
+  $(HANDOFF_DIR)/bru_top_SS.lib $(HANDOFF_DIR)/bru_top_FF.lib
+	$(handoff_abstract_session)
+
+define handoff_abstract_session
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log.new 2>&1 \
+	  || { tail -30 $(HANDOFF_WORK)/abstract.log.new; exit 1; }
+	mv $(HANDOFF_WORK)/abstract.log.new $(HANDOFF_WORK)/abstract.log
+endef
+
+# the read-back sessions again on the views as they stand, whatever their dates
+HANDOFF_READBACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-readback-$(mode)-$(corner)))
+
+.PHONY: $(HANDOFF_READBACKS)
+
+$(HANDOFF_READBACKS): handoff-readback-%:
+	$(call handoff_views_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+handoff-readback: $(HANDOFF_READBACKS)
+	$(handoff_abstract_session)
+
+handoff-readback $(HANDOFF_READBACKS): PNR_THREADS = $(HANDOFF_THREADS)
+
+# excerpts of every read-back session
+$(HANDOFF_DIR)/readback.rpt: $(HANDOFF_WORK)/abstract.log
+	{ for log in $(HANDOFF_WORK)/views_*.log $(HANDOFF_WORK)/abstract.log; do \
+	    echo "== $$(basename $$log .log)"; grep -e '^handoff: ' -e 'unannotated' -e '^Error' $$log; done; \
+	  for report in $(HANDOFF_WORK)/reference_*.rpt $(HANDOFF_WORK)/insertion_*.rpt; do \
+	    echo "== $$(basename $$report .rpt)"; cat $$report; done; } > $@
+	cat $@
+
+$(HANDOFF_FILES) $(HANDOFF_SLACKS) $(HANDOFF_SLACKS:$(HANDOFF_WORK)/views_%=$(HANDOFF_WORK)/project_%) $(HANDOFF_WORK)/abstract.log: PNR_THREADS = $(HANDOFF_THREADS)
 
 # pin positions of both routed floorplans, for the change order's record
 handoff-pins: scripts/compare_pins.py

@@ -190,3 +190,24 @@ name = "loader_gate_open_while_idle"
 patch = "tests/faults/idle_gate_open.patch"
 command = "make bench-idle-small"
 says = "active while the block is idle"
+
+[[fault]]
+name = "handoff_budget_moved"
+build = "python3 tests/faults/damage_views.py build/handoff/base/bru_func_SS.sdc budget"
+command = "make handoff-readback-func-slow VARIANT=base"
+says = "the views' timing differs"
+needs = ["build/handoff/base/bru_top.v", "build/handoff/base/bru_top_SS.spef", "build/handoff/base/bru_func_SS.sdc", "build/handoff/base/work/project_func_slow.slack"]
+
+[[fault]]
+name = "handoff_port_renamed"
+build = "python3 tests/faults/damage_views.py build/handoff/base/bru_func_SS.sdc rename"
+command = "make handoff-readback-func-slow VARIANT=base"
+says = "timed on one side only"
+needs = ["build/handoff/base/bru_top.v", "build/handoff/base/bru_top_SS.spef", "build/handoff/base/bru_func_SS.sdc", "build/handoff/base/work/project_func_slow.slack"]
+
+[[fault]]
+name = "handoff_abstract_pin_renamed"
+build = "python3 tests/faults/damage_views.py build/handoff/base/bru_top.lef abstract-pin"
+command = "make handoff-readback VARIANT=base"
+says = "don't match the netlist"
+needs = ["build/handoff/base/bru_top.v", "build/handoff/base/bru_top_SS.spef", "build/handoff/base/bru_top_FF.spef", "build/handoff/base/bru_top.lef", "build/handoff/base/bru_top_SS.lib", "build/handoff/base/bru_top_FF.lib"]
