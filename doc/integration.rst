@@ -8,8 +8,9 @@ the same netlist, the same pin order and the same west, east and south pin coord
 Views
 -----
 
-``make handoff VARIANT=base`` (or ``north``) writes the hand-off views into
-``build/handoff/<variant>/``.
+``make handoff VARIANT=base`` (or ``north``) finishes the layout if needed, writes the hand-off
+views into ``build/handoff/<variant>/`` and reads them back. The views are build outputs and are
+not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -26,21 +27,162 @@ Views
      - ``bru_top.v``
    * - parasitics, slow and fast
      - ``bru_top_SS.spef``, ``bru_top_FF.spef``
-   * - constraints
-     - ``bru_func.sdc``, ``bru_shift.sdc``
+   * - constraints, functional and shift mode, slow and fast
+     - ``bru_func_SS.sdc``, ``bru_func_FF.sdc``, ``bru_shift_SS.sdc``, ``bru_shift_FF.sdc``
 
 Each timing view is written in a session with its corner alone, from constraints without the
 driving cells, because a view written with several corners loaded takes the slow
 clock-to-output at the fast corner and hides hold misses at the top.
 
+Constraints
+-----------
+
+The project's constraints (``constraints/bru_func.sdc`` and ``bru_shift.sdc``) count every port
+budget from the mean clock arrival at the block's registers, which a procedure of the sign-off
+installation finds in the timing session. The hand-off constraints need no such procedure. Each
+is written by ``write_sdc`` from a timing session of the final layout with one corner and its
+extracted parasitics, after the project's constraints were read, so every clock, budget, load,
+derate and exception is a plain number or object. A port budget names the register clock pin
+nearest the mean arrival at that corner as its ``-reference_pin``, which is the pin that the
+sign-off procedure picks in its own session of that corner. That is why there is one file for
+each corner.
+
+``make handoff`` then checks each file in a fresh session that reads only the kit's views, the
+hand-off netlist, the SPEF of the corner and the constraints. A warning while the constraints are
+read fails the check, and so does any port whose setup or hold slack differs by more than 1 ps
+from the project's own session on the final database. The abstract and both timing views are
+linked as one instance in an empty top, and their pins must equal the netlist's ports. In run
+handoff-1 (commit c5d86f0), every port slack of both modes at both corners equalled the project's
+to 0.001 ps on both floorplans, and the abstract, timing views and netlist agreed on all 682
+signal pins (``runs/handoff_1.rst``). The SPEF leaves 694 drivers (base) and 674 (north)
+unannotated, which are the unused data outputs of the remaining-color macros and drive no net.
+
+.. list-table:: Mean clock arrival behind the port budgets (run handoff-1)
+   :header-rows: 1
+
+   * - clock
+     - base SS
+     - base FF
+     - north SS
+     - north FF
+   * - ``clk_core``
+     - 351.2 ps
+     - 213.0 ps
+     - 341.3 ps
+     - 203.1 ps
+   * - ``clk_apb``
+     - 256.8 ps
+     - 166.8 ps
+     - 256.9 ps
+     - 162.8 ps
+
+A tool that times the block from its netlist may use the budgets plus these arrivals as plain
+input and output delays against the ideal clock, at the matching corner.
+
+Clock insertion
+---------------
+
+A register's arrival is taken midway between its early and late clock arrival, and the table
+gives the mean over the registers, the earliest early and the latest late arrival, and the skew
+(the spread of the midpoints) over the port registers, which are the registers that a functional
+port reaches through logic alone. Macros and clock gates are left out. The figures come from run
+handoff-1 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, registers
+     - corner
+     - base mean / early / late
+     - base skew
+     - north mean / early / late
+     - north skew
+   * - ``clk_core``, all 19,769
+     - SS
+     - 351.2 / 319.2 / 454.5 ps
+     -
+     - 341.3 / 305.4 / 407.0 ps
+     -
+   * - ``clk_core``, 603 port registers
+     - SS
+     - 350.0 / 320.1 / 386.9 ps
+     - 16.9 ps
+     - 335.8 / 308.0 / 365.2 ps
+     - 11.5 ps
+   * - ``clk_core``, all 19,769
+     - FF
+     - 213.0 / 192.0 / 275.2 ps
+     -
+     - 203.1 / 177.8 / 252.2 ps
+     -
+   * - ``clk_core``, 603 port registers
+     - FF
+     - 214.6 / 193.3 / 238.3 ps
+     - 17.2 ps
+     - 204.1 / 187.8 / 221.9 ps
+     - 6.0 ps
+   * - ``clk_apb``, all 56
+     - SS
+     - 256.8 / 233.4 / 276.9 ps
+     -
+     - 256.9 / 234.0 / 276.7 ps
+     -
+   * - ``clk_apb``, 42 port registers
+     - SS
+     - 257.6 / 233.4 / 276.9 ps
+     - 7.8 ps
+     - 257.5 / 234.0 / 276.7 ps
+     - 6.7 ps
+   * - ``clk_apb``, all 56
+     - FF
+     - 166.8 / 150.0 / 179.9 ps
+     -
+     - 162.8 / 148.3 / 175.2 ps
+     -
+   * - ``clk_apb``, 42 port registers
+     - FF
+     - 167.8 / 150.0 / 179.9 ps
+     - 8.6 ps
+     - 163.5 / 148.3 / 175.2 ps
+     - 5.5 ps
+
+The chip balances its own tree to the mean arrival of the floorplan and corner that it uses. The
+timing views already count the insertion into every arc.
+
 Clocks and resets
 -----------------
 
 ``clk_core`` (0.9 ns) enters at the south edge and is distributed from a root at the centre of
-the core. ``clk_apb`` (10 ns) is asynchronous to it. Both resets are active low and may assert
-at any time. Each is synchronized inside the block, and the ports of its domain fall at the
-first edge of their clock after the pin falls. The block needs at least four edges of a clock
-with its reset low before the domain counts as reset.
+the core. ``clk_apb`` (10 ns) is asynchronous to it, and either clock may start first. Both
+resets are active low and may assert at any time, in either order, and both clocks must run while
+they are low, because each reset reaches its domain through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - value
+   * - edges with the reset low before the domain counts as reset
+     - four of the domain's clock
+   * - domain's logic and ports enter reset
+     - together, at the second edge of its clock after the pin falls
+   * - domain's logic and ports leave reset
+     - together, four edges of its clock after the pin rises
+   * - ``west_ready``, ``east_valid`` in core reset
+     - low
+   * - ``apb_pready`` in APB reset
+     - low
+   * - first tile after core reset
+     - accepted once the core has taken ``CONTROL`` from the APB domain; beats before a header
+       are dropped
+   * - APB reset alone
+     - the register file returns to its defaults; the core keeps its configuration until
+       ``CONTROL`` is next written
+   * - APB access to a core register during core reset
+     - completes with ``apb_pslverr``, without effect
+
+No port changes between edges of its own clock. The full behaviour at the ports is in the
+interface description, section Resets.
 
 Port timing
 -----------
@@ -54,23 +196,104 @@ accumulator book its read-modify-write slots.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on M9. The block's IR drop is judged with each rail fed
-at pad footprints on those pins at a 50 um pitch, and the chip must connect every one of them.
-The analysis uses 4 mW per 256x128 macro, 2.5 mW per 256x64 macro and 1.5 mW per two-port macro,
-131 mW for the 46 macros, on top of the cell power of the sustained workload. The limit is 3%
-of 0.63 V per rail for the block alone. A chip that adds its own grid drop must share the 3%
-between the levels, because the drops add.
+The power of the sustained workload (bench run ``workload``, 0.9 ns, SS corner, activity from a
+simulation without cell delays) is 348.2 mW on the base floorplan and 347.7 mW on the north one
+(run release-2). Of the base figure, the standard cells take 49.9 mW (31.5 mW internal, 18.0 mW
+switching, 0.5 mW leakage), of which the clock network takes 8.9 mW. The 46 macros take 298.3 mW:
+167.3 mW from their Liberty power tables at the workload's activity, and 131 mW that the
+specification's macro powers add on top (4 mW per 256x128 macro, 2.5 mW per 256x64 macro and
+1.5 mW per two-port macro). The split comes from run power-base-1 (the sign-off power check on
+the base layout alone), which gave the same total. The macro figures stand on typical views
+only, so all three are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - base, workload at SS
+   * - standard cells
+     - 49.9 mW
+   * - 256x64 macros (22)
+     - 68.5 mW from Liberty, plus 55 mW
+   * - 256x128 macros (16)
+     - 49.9 mW from Liberty, plus 64 mW
+   * - two-port macros (8)
+     - 48.8 mW from Liberty, plus 12 mW
+   * - total
+     - 348.2 mW
+
+The supply pins ``VDD`` and ``VSS`` are pieces of the M9 supply straps (2 um wide, 6 um pitch
+for each pair) under 16 x 16 um bump footprints. Each rail's footprints are 50 um apart in both
+directions, and the two rails share the rows and alternate along them at 25 um, out to the core's
+edges. The IR analysis feeds each rail at these pins, and the chip must connect every one of
+them. With the workload's power it gives a worst static drop of 2.13% of 0.63 V (13.4 mV) on
+the base floorplan and 2.19% (13.8 mV) on the north one (run release-2). The specification
+allows 3% (18.9 mV) for the block alone. The drops of the chip's grid and the block's add. If
+the chip's own drop to the footprints stays within what the block leaves of the 3% (0.87%, or
+5.5 mV, on base and 0.81%, or 5.1 mV, on north), the sum stays within it. A chip that needs more
+must allow for the block's measured figure in its own budget, or feed the block at a finer
+pitch, which lowers the block's drop.
 
 Test
 ----
 
 ``scan_mode`` and ``scan_en`` are 1 in shift mode, with ``clk_core`` at 10 ns clocking both
-domains. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. The chains contain the
-ASAP7 scan flop, whose only output is inverted, so the data seen at ``scan_out`` is inverted at
-every stage. ``make scan-shift`` traces each chain in the routed netlist, giving its length and
-inversion, and shifts a pattern through all eight in simulation. The routed base design has one
-chain of 2,471 flops and seven of 2,472. The first is inverted end to end and the others are not.
+domains and both reset synchronizers bypassed, so the reset pins act directly. ``scan_mode`` at 1
+with ``scan_en`` at 0 captures. Both must be 0 in functional use. Eight chains run from
+``scan_in[n]`` to ``scan_out[n]``. The chains contain the ASAP7 scan flop, whose only output is
+inverted, so the data is inverted at every stage. The table gives each chain's polarity from
+end to end.
 
-The hand-off constraints source the sign-off command's procedure that counts port budgets from the mean clock
-arrival (``/opt/signoff/sdc.tcl``). An integrator without it replaces those lines with the
-measured mean arrival.
+``make scan-shift`` traces each chain in the routed netlist, giving its length and inversion, and
+shifts a pattern of 2,600 bits through all eight in simulation. Both floorplans gave the same
+chains (runs scan-shift-base-1 and scan-shift-north-1, commit c5d86f0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 2,471
+     - inverted
+   * - 1 to 7
+     - 2,472 each
+     - true
+
+North floorplan
+---------------
+
+The north floorplan keeps the width and gives up a 24.300 um strip along the north edge: its die
+is 351.702 x 246.780 um against the base's 351.702 x 271.080 um. The north macro row and the APB
+pins move down with the edge. Of the 682 signal pins, the 258 west, 321 east and 22 south pins
+keep their coordinates exactly, and the 81 north pins move down by 24.300 um, each keeping its x
+and the order along the edge. ``make handoff-pins`` writes the comparison of both routed layouts
+to ``runs/pins_base_north.rst``.
+
+Equivalence
+-----------
+
+Both floorplans are laid out from one synthesized netlist. The north netlist is shown equal to
+the base's through that netlist, since no proof compares the two final netlists directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - check
+     - complete
+   * - synthesized netlist against the RTL
+     - ``make equiv-synth`` (functional mode, ``scan_en`` at 0)
+     - yes, no open compare point (run equiv-synth-1)
+   * - each final netlist against the synthesized one
+     - sign-off check ``equiv``, in which an undecided point fails
+     - yes (runs release-2 and release-3)
+   * - each final netlist against the RTL
+     - sign-off check ``rtl``, and ``make equiv VARIANT=base`` or ``north``
+     - the sign-off check rests a few hundred of its compare points on 64 random runs of
+       20,000 cycles (release-3). The own proof is complete, with no open compare point (runs
+       equiv-base-1 and equiv-north-1).
+
+The scan chains are compared in functional mode, with ``scan_en`` held at 0 and ``scan_out``
+left out, and shift mode is tested by ``make scan-shift``.
