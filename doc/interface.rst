@@ -413,8 +413,9 @@ the pin rises. In shift mode (``scan_mode`` = 1) the pins act directly.
        before it accepts one. Core registers answer APB accesses with ``apb_pslverr`` meanwhile.
    * - APB reset alone
      - ``apb_pready`` is low from the second ``clk_apb`` edge after the pin falls. The register
-       file returns to its defaults, so ``CONTROL`` reads 0. The core keeps the configuration
-       it holds, finishes its tile and goes on with it until ``CONTROL`` is next written. An
+       file returns to its defaults, so ``CONTROL`` reads 0, and a ``CONTROL`` write that the
+       core has not yet taken is discarded. The core keeps the configuration it holds,
+       finishes its tile and goes on with it until ``CONTROL`` is next written. An
        access whose setup phase falls inside the reset completes once the reset ends.
    * - both
      - all state returns to reset values.

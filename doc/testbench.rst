@@ -49,7 +49,7 @@ Runs
    * - run
      - stream and driver
    * - ``small``
-     - tiles of N = 0, 1, 16, 17 and 2
+     - tiles of N = 0, 1, 16, 17 and 2, then the bench's own tile with infinite targets
    * - ``backtoback``
      - two tiles, the second loading while the first runs, with 30% idle cycles on the west port
    * - ``stress``
@@ -62,7 +62,8 @@ Runs
      - core resets while a tile's records, its target beats and its forward pass arrive, and
        with the lanes idle
    * - ``apb_reset``
-     - APB resets during a transfer's answer and while a tile loads; the core keeps its
+     - APB resets during a transfer's answer and while a tile loads, the latter with a
+       ``CONTROL`` write of 0 still waiting for the tile boundary; the core keeps its
        configuration
    * - ``apb``
      - register map, read-only and unmapped addresses, ``CONTROL.enable``,
@@ -79,6 +80,20 @@ The ``late`` run makes tiles start 0 to 20 cycles after the previous tile's last
 the previous tile's last records still leave the lanes, so that the start delay and the end of
 the previous tile both bound the schedule.
 
+The ``small`` run ends with a tile that the bench writes itself and that the model does not
+see. It holds one black Gaussian at (7.25, 7.5) with p = r = 1, q = 0 and opacity 0.05, and
+every target pixel is (+inf, -inf, +inf). Each blended pair then has dC = (-inf, +inf, -inf)
+and d = 0, so the number rules of the specification give the record without the model: NaN
+(``0x7FC00000``) in the six geometry and opacity sums and ``0xFF800000``, ``0x7F800000``,
+``0xFF800000`` in the color sums. The Gaussian blends 14 pixels with weights that add up to
+well below 1, so the color sums would stay finite if an infinite dC were multiplied as a
+large finite number.
+
+In the ``apb_reset`` run the stream stops inside a tile while ``CONTROL`` is written 0 and
+the APB domain is reset, and the next header comes 20 cycles after the tile's last beat. The
+write is still waiting for the tile boundary when the reset returns the register file to its
+defaults, so the core goes on with the enable that it holds and must take that header.
+
 Mutant survivors
 ----------------
 
@@ -90,8 +105,8 @@ requires. The planted fault ``loader_gate_open_while_idle`` (the loader's clock 
 its test enable) fails it.
 
 Sign-off draws mutants from the RTL and runs every bench run on each, without the idle probes.
-The survivors below were left by the draw of the default seed. For each survivor, the effect at
-the ports was traced through the RTL.
+The survivors below were left by the draws of the default seed and of seed 5. For each
+survivor, the effect at the ports was traced through the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -131,15 +146,58 @@ the ports was traced through the RTL.
      - no input that keeps to the APB protocol can show it. The extra write happens in the
        answering cycle of the same CONTROL write, whose ``apb_pwdata`` is stable by the
        protocol, and core-register transfers never carry the CONTROL address.
+   * - the overflow of dC to infinity never taken in ``tf32_double_of_fp32``
+       (``bru_lane_backward``)
+     - no input can show it. The branch needs a finite residual C - target of at least
+       2\ :sup:`127`. A finite target is FP16, below 2\ :sup:`16` in magnitude. C adds
+       color x (T alpha) over the pixel's list with FP16 colors and with weights whose sum
+       stays close to 1 - T, so it is below 2\ :sup:`16` as well, and the residual below
+       2\ :sup:`17`. An infinite or NaN color or target gives an infinite or NaN residual,
+       which the exponent-255 branch ahead of the compare returns.
+   * - the read enable of remaining-color bank 2 inverted (``bru_sram_2p_64x64``)
+     - no input can show it. At one lane, bank 2 holds pixel 4a + 2 at address a and is
+       read at sweep position 4a + 2. Inverted, the enable reads it at position 4a + 1,
+       whose address is also a, and skips the requested read, so the bank register holds the
+       word of one cycle earlier. A backward sweep writes the pixel's word 11 cycles after
+       its read, and the next read comes at least one sweep (256 cycles) later, so no write
+       falls between the two reads and the word is the same. The read mux ignores the bank
+       at every other position, so the extra reads show only in power.
+   * - the loader's target write enable raised in every cycle of a tile's target beats, not
+       only on an accepted beat (``bru_loader``)
+     - no input can show it. In a cycle without a beat, the extra write puts the idle bus
+       into the word of the next target beat, in the buffer being loaded. That buffer is
+       free, and the extra write comes no earlier than the beat itself could, so it meets no
+       lane read. The beat overwrites the word before the buffer is marked full. A tile with
+       N = 0 writes no targets either way.
+   * - the acknowledge's own value dropped from the condition under which the core takes
+       the configuration (``bru_regs``)
+     - no input at the specified clocks can show it. The core then copies ``config_hold``
+       into its enable in every cycle between tiles while the synchronized request is high,
+       not only in the first, and sets the acknowledge in the same cycles as before.
+       ``config_hold`` changes only at a launch, which needs the request low in the APB
+       domain and comes at least one APB cycle (10 ns) after the request fell or an APB reset
+       began. The synchronized request follows a fall within three core cycles (2.7 ns), so
+       it is low at every launch, and every copy carries the value of the first.
 
 The draw with seed 5 left nine survivors. Three are of the classes argued above: the pair
 register's ``record_start`` condition stuck or inverted for ``neg_mean_y_slot`` and ``r_slot``,
-and a replay bank's read enable held at 1. The other six have neither a test nor an argument yet
-and stand as open items:
+and a replay bank's read enable held at 1. Four more have rows above. The other two are caught
+by runs that were extended for them:
 
-* the overflow of dL/dC to infinity in ``bru_lane_backward`` never taken (no bench case drives
-  a residual that large);
-* the read enable of remaining-color bank 2 inverted;
-* a wrong constant in the infinity test of a TF32 multiplier operand in the color gradients;
-* the loader's target write enable taken outside an accepted beat;
-* two faults of the configuration handshake's acknowledge in ``bru_regs``.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - the TF32 multiplier of the red color gradient testing its dC operand for infinity
+       against exponent 223, not 255 (``bru_tf32_mul``)
+     - run ``small``, tile with infinite targets. With the mutant the red color sum is
+       ``0xFE909400``, a finite number, where ``0xFF800000`` is expected.
+   * - the synchronized request dropped from the condition under which the core takes the
+       configuration (``bru_regs``)
+     - run ``apb_reset``. With the mutant the core takes ``config_hold`` whenever the loader
+       is between tiles, so the ``CONTROL`` write of 0 that the APB reset should discard
+       reaches it, and the next tile is not taken.
+
+Both were seen to fail their runs in a build of the seed 5 draw's mutated netlist with this
+bench, and the draws recorded in ``runs/mutants.rst`` count them as caught.

@@ -162,6 +162,9 @@ module bru_tb;
   bit reset_hits = 1'b0;
   int hold_before_tile = -1;
   bit hold_release = 1'b0;
+  int pause_beat = -1;
+  bit pause_release = 1'b0;
+  int gap_before_tile = -1;
   bit late_last_beat = 1'b0;
 
   // idle spell, watched by the probes bound below
@@ -237,6 +240,28 @@ module bru_tb;
     if (beat_total == WEST_DEPTH) fail($sformatf("%s has more than %0d beats", west_name, WEST_DEPTH - 1));
     if (file_record_total == EAST_DEPTH) fail($sformatf("%s has more than %0d records", east_name, EAST_DEPTH - 1));
     $display("stream %s: %0d beats; expected %s: %0d records", west_name, beat_total, east_name, file_record_total);
+  endtask
+
+  // A tile of one faint black Gaussian with infinite targets goes behind the stream. The
+  // number rules alone give its record (NaN sums, infinite color sums), and it blends so few
+  // pixels that a color sum would stay finite if an infinite dC were taken as a finite number.
+  task automatic add_infinite_tile();
+    int number;
+    number = 0;
+    for (int b = 0; b < beat_total; b++)
+      if (west_mem[b][255] === 1'b1 && int'(west_mem[b][15:0]) >= number) number = int'(west_mem[b][15:0]) + 1;
+    if (beat_total + 66 >= WEST_DEPTH || file_record_total + 1 >= EAST_DEPTH) begin
+      fail("no room for the tile with infinite targets");
+      return;
+    end
+
+    // origin (0, 0), mean (7.25, 7.5), p = r = 1, q = 0, opacity 0.05, index 0x00AA
+    west_mem[beat_total] = {1'b1, 191'h0, 16'd1, 16'd0, 16'd0, 16'(number)};
+    west_mem[beat_total + 1] = {64'h0, 16'h00AA, 48'h0, 16'h2A66, 16'h3C00, 16'h0000, 16'h3C00, 32'h40F0_0000, 32'h40E8_0000};
+    for (int t = 0; t < 64; t++) west_mem[beat_total + 2 + t] = {4{16'h0, 16'h7C00, 16'hFC00, 16'h7C00}};
+    beat_total += 66;
+    east_mem[file_record_total] = {16'(number), 16'h00AA, 32'hFF80_0000, 32'h7F80_0000, 32'hFF80_0000, {6{32'h7FC0_0000}}};
+    file_record_total++;
   endtask
 
   // tiles of the west stream, matched with the expected records
@@ -655,6 +680,10 @@ module bru_tb;
         wait (hold_release);
         core_step();
       end
+      if (j == gap_before_tile) begin
+        west_valid = 1'b0;
+        repeat (20) core_step();
+      end
       if (drain_between_tiles) begin
         west_valid = 1'b0;
         while (records_seen < tile_first_record[j]) core_step();
@@ -697,6 +726,11 @@ module bru_tb;
         if (late_last_beat && j > 0 && b == tile_last_beat[j] && tile_records[j] > 0 && chain_valid) begin
           west_valid = 1'b0;
           wait_edge(chain_end - (30 - 2 * ((j - 1) % 11 + 1)) - 1);
+        end
+        if (b == pause_beat) begin
+          west_valid = 1'b0;
+          wait (pause_release);
+          core_step();
         end
         send_beat(b, reset_here, where);
       end
@@ -823,15 +857,22 @@ module bru_tb;
       return;
     end
     hold_before_tile = target + 2;
+
+    // The stream stops inside the tile until the APB reset is over, and the next header
+    // comes after a gap, when the loader is between tiles.
+    half = (tile_first_beat[target] + tile_last_beat[target]) / 2;
+    pause_beat = half;
+    gap_before_tile = target + 1;
     enable_core();
     fork
       drive_stream();
     join_none
 
-    // APB reset while the tile loads
-    half = (tile_first_beat[target] + tile_last_beat[target]) / 2;
+    // APB reset while the tile loads. A CONTROL write of 0 just before it still waits for
+    // the tile boundary in the core, and the reset discards it.
     wait (beats_accepted >= half);
-    @(posedge clk_apb);
+    expect_write(ADDR_CONTROL, 32'h0, 1'b0, "CONTROL while a tile loads");
+    repeat (5) @(posedge clk_apb);
     #(2.5ns);
     rst_apb_n = 1'b0;
     $display("APB reset at core edge %0d, beat %0d of tile %0d accepted", edge_count, beats_accepted, tile_number[target]);
@@ -855,6 +896,7 @@ module bru_tb;
     if (slverr !== 1'b0 || data[0] !== 1'b0) fail($sformatf("first access after the APB reset: CONTROL reads 0x%08h with apb_pslverr = %b, expected its default 0", data, slverr));
     expect_read(ADDR_ID, ID_VALUE, '1, "ID after the APB reset");
     expect_read(ADDR_LANES, lanes, '1, "LANES after the APB reset");
+    pause_release = 1'b1;
 
     // the core keeps its configuration: the next tile loads without a new write
     begin
@@ -1048,6 +1090,7 @@ module bru_tb;
     if (k_rec > 32) fail($sformatf("k_rec of %0d cycles exceeds the specification's 32", k_rec));
     sweep_cycles = 256 / lanes;
     load_files();
+    if (test_name == "small") add_infinite_tile();
     parse_tiles();
     watchdog_limit = edge_count + 2 * ideal_cycles() + 8 * longint'(beat_total) + 20 * sweep_cycles * tile_total + 40000;
     if (stall_percent > 0) watchdog_limit += 8 * longint'(beat_total);
