@@ -1,0 +1,52 @@
+Further DRC draws
+=================
+
+The sign-off's DRC check runs the kit's deck on a sample of the die's windows: 180 of 900 on
+north and 202 of 1008 on base, drawn with more weight where the cells are dense. Each whole
+sign-off run draws the default seed. These draws ran ``signoff run signoff/bru.toml --only drc
+--seed N -j 4`` with their own output folders on the routed layouts built from commit c5d86f0,
+whose layout inputs equal those of the signed-off commit a89f359, with seeds 11 and 12 on each
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan, seed
+     - verdict
+     - windows
+     - markers judged
+     - markers in the rules that stock blocks break too (not judged)
+   * - north, 11
+     - PASS, 3 of 3 items, 1192 s
+     - 180
+     - 0
+     - 218,960
+   * - north, 12
+     - PASS, 3 of 3 items, 1253 s
+     - 180
+     - 0
+     - 214,289
+   * - base, 11
+     - PASS, 3 of 3 items, 1405 s
+     - 202
+     - 0
+     - 239,782
+
+The windows of each draw were listed from the window clips in its output folder by
+``scripts/drc_windows.py``, which names a window by its centre, so that a window drawn twice is
+counted once. The two north draws shared 81 windows and covered 279 together. Windows per tenth
+of the north die for seed 12 (north edge at the top)::
+
+   0  1  1  0  0  1  0  1  1  0
+   0  1  1  0  0  0  1  1  2  0
+   0  1  1  0  0  1  0  0  0  0
+   2  4  1  3  4  6  3  0  0  1
+   8  5 11  5  7  6  4  5  4  6
+   4  4  5  4  2  3  5  3  2  3
+   4  2  6  2  1  0  5  1  2  2
+   2  4  3  0  1  0  0  1  0  1
+   1  1  1  0  0  0  1  0  0  1
+   0  0  0  0  0  1  2  0  0  1
+
+No draw found a marker, so no layout changed. The draw of base with seed 12 had not ended when
+this record was written.
