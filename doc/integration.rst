@@ -52,9 +52,9 @@ hand-off netlist, the SPEF of the corner and the constraints. A warning while th
 read fails the check, and so does any port whose setup or hold slack differs by more than 1 ps
 from the project's own session on the final database. The abstract and both timing views are
 linked as one instance in an empty top, and their pins must equal the netlist's ports. In run
-handoff-1 (commit c5d86f0), every port slack of both modes at both corners equalled the project's
-to 0.001 ps on both floorplans, and the abstract, timing views and netlist agreed on all 682
-signal pins (``runs/handoff_1.rst``). The SPEF leaves 694 drivers (base) and 674 (north)
+handoff-1 (commit c5d86f0), and again in release-3 (commit 504df1a), every port slack of both
+modes at both corners equalled the project's to 0.001 ps on both floorplans, and the abstract,
+timing views and netlist agreed on all 682 signal pins (``runs/handoff_1.rst``). The SPEF leaves 694 drivers (base) and 674 (north)
 unannotated, which are the unused data outputs of the remaining-color macros and drive no net.
 
 .. list-table:: Mean clock arrival behind the port budgets (run handoff-1)
@@ -198,13 +198,14 @@ Power
 
 The power of the sustained workload (bench run ``workload``, 0.9 ns, SS corner, activity from a
 simulation without cell delays) is 348.2 mW on the base floorplan and 347.7 mW on the north one
-(run release-2). Of the base figure, the standard cells take 49.9 mW (31.5 mW internal, 18.0 mW
-switching, 0.5 mW leakage), of which the clock network takes 8.9 mW. The 46 macros take 298.3 mW:
-167.3 mW from their Liberty power tables at the workload's activity, and 131 mW that the
-specification's macro powers add on top (4 mW per 256x128 macro, 2.5 mW per 256x64 macro and
-1.5 mW per two-port macro). The split comes from run power-base-1 (the sign-off power check on
-the base layout alone), which gave the same total. The macro figures stand on typical views
-only, so all three are estimates.
+(run release-3). Of the base figure, the standard cells take 49.9 mW (31.5 mW internal, 18.0 mW
+switching, 0.5 mW leakage), of which the clock network takes 8.9 mW. On north the cells take
+49.4 mW, with 8.7 mW in the clock network. The 46 macros take 298.3 mW on both: 167.3 mW from
+their Liberty power tables at the workload's activity, and 131 mW that the specification's macro
+powers add on top (4 mW per 256x128 macro, 2.5 mW per 256x64 macro and 1.5 mW per two-port
+macro). The split by macro comes from run power-base-1 (the sign-off power check on the base
+layout alone), which gave the same total. The macro figures stand on typical views only, so all
+three are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +228,7 @@ for each pair) under 16 x 16 um bump footprints. Each rail's footprints are 50 u
 directions, and the two rails share the rows and alternate along them at 25 um, out to the core's
 edges. The IR analysis feeds each rail at these pins, and the chip must connect every one of
 them. With the workload's power it gives a worst static drop of 2.13% of 0.63 V (13.4 mV) on
-the base floorplan and 2.19% (13.8 mV) on the north one (run release-2). The specification
+the base floorplan and 2.19% (13.8 mV) on the north one (run release-3). The specification
 allows 3% (18.9 mV) for the block alone. The drops of the chip's grid and the block's add. If
 the chip's own drop to the footprints stays within what the block leaves of the 3% (0.87%, or
 5.5 mV, on base and 0.81%, or 5.1 mV, on north), the sum stays within it. A chip that needs more
@@ -288,12 +289,12 @@ the base's through that netlist, since no proof compares the two final netlists 
      - yes, no open compare point (run equiv-synth-1)
    * - each final netlist against the synthesized one
      - sign-off check ``equiv``, in which an undecided point fails
-     - yes (runs release-2 and release-3)
+     - yes (run release-3)
    * - each final netlist against the RTL
      - sign-off check ``rtl``, and ``make equiv VARIANT=base`` or ``north``
-     - the sign-off check rests a few hundred of its compare points on 64 random runs of
-       20,000 cycles (release-3). The own proof is complete, with no open compare point (runs
-       equiv-base-1 and equiv-north-1).
+     - the sign-off check rests 901 of its 64,728 compare points on random cycles (release-3).
+       The own proof is complete, with no open compare point (runs equiv-base-1 and
+       equiv-north-1).
 
 The scan chains are compared in functional mode, with ``scan_en`` held at 0 and ``scan_out``
 left out, and shift mode is tested by ``make scan-shift``.

@@ -3,7 +3,7 @@ Further DRC draws
 
 The sign-off's DRC check runs the kit's deck on a sample of the die's windows: 180 of 900 on
 north and 202 of 1008 on base, drawn with more weight where the cells are dense. Each whole
-sign-off run draws the default seed. These draws ran ``signoff run signoff/bru.toml --only drc
+sign-off run draws the default seed. The further draws ran ``signoff run signoff/bru.toml --only drc
 --seed N -j 4`` with their own output folders on the routed layouts built from commit c5d86f0,
 whose layout inputs equal those of the signed-off commit a89f359, with seeds 11 and 12 on each
 floorplan.
@@ -31,11 +31,40 @@ floorplan.
      - 202
      - 0
      - 239,782
+   * - base, 12
+     - PASS, 3 of 3 items, 1454 s
+     - 202
+     - 0
+     - 238,141
+   * - north, default (release-3)
+     - PASS, 3 of 3 items, 3092 s
+     - 180
+     - 0
+     - 214,247
+   * - base, default (release-3)
+     - PASS, 3 of 3 items, 2878 s
+     - 202
+     - 0
+     - 238,452
 
 The windows of each draw were listed from the window clips in its output folder by
 ``scripts/drc_windows.py``, which names a window by its centre, so that a window drawn twice is
-counted once. The two north draws shared 81 windows and covered 279 together. Windows per tenth
-of the north die for seed 12 (north edge at the top)::
+counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - windows shared by two draws
+     - windows of all three draws
+   * - north (default, 11, 12)
+     - 70, 74 and 81
+     - 351 of 900 (39%)
+   * - base (default, 11, 12)
+     - 92, 94 and 91
+     - 379 of 1008 (38%)
+
+Windows per tenth of the north die for seed 12 (north edge at the top)::
 
    0  1  1  0  0  1  0  1  1  0
    0  1  1  0  0  0  1  1  2  0
@@ -48,5 +77,5 @@ of the north die for seed 12 (north edge at the top)::
    1  1  1  0  0  0  1  0  0  1
    0  0  0  0  0  1  2  0  0  1
 
-No draw found a marker, so no layout changed. The draw of base with seed 12 had not ended when
-this record was written.
+No draw found a marker, so no layout changed. About three fifths of each die's windows have not
+been checked by any draw.

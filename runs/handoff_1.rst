@@ -57,3 +57,8 @@ passing on a clean copy.
 Not checked here: the GDS is a copy of the signed-off layout's and is judged by the sign-off
 checks ``drc`` and ``lvs``, and the timing views are read and linked but their arcs are not
 compared with the flat timing.
+
+The release run release-3 (``runs/signoff_release_3.rst``) wrote the views again from a clean
+clone of commit 504df1a and read them back. Both read-back reports equal those of this run line
+for line, apart from the file paths, and the planted faults passed again inside that run's
+``faults`` check (15 of 15 on each floorplan).

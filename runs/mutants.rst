@@ -4,9 +4,9 @@ Mutant draws
 Draws with the seed 5 tests
 ---------------------------
 
-Both draws ran on commit c5d86f0 with the testbench changes below in the working tree on top
-of it, not yet committed, with ``signoff run signoff/bru.toml -j 3 --only mutants`` for the
-default seed and the same with ``--seed 5``, each with its own output folder. The two draws
+Both draws ran on commit c5d86f0 with the testbench changes below in the working tree on top of
+it, committed unchanged as a104860, with ``signoff run signoff/bru.toml -j 3 --only mutants`` for
+the default seed and the same with ``--seed 5``, each with its own output folder. The two draws
 partly overlapped, and a function check (lock, design, bench and coverage) passed on the same
 tree.
 
@@ -86,6 +86,9 @@ bar (26 of 30 caught). Gate-level simulation and other seeds were not run.
    * - 104, request dropped from the configuration condition
      - open
      - caught by ``apb_reset``
+
+The release run release-3 (commit 504df1a, ``runs/signoff_release_3.rst``) drew the default seed
+again on each floorplan, and the draw left the same survivors: 6, 13, 19, 23, 90 and 92.
 
 Draws with the idle probes
 --------------------------

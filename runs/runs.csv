@@ -17,3 +17,5 @@ signoff-full-north-1,north,frozen RTL (a2ecbc0) with the capped supply vias and 
 drc-caps-1,base,layout-3 global route rerouted in a scratch folder with the supply V1 caps,detail route,+1.2,0,+13.3,0,0 (router); V1.S.3 194 -> 0 on 73 windows,55764,59.5,layout tool and the kit's DRC deck on sampled windows,drc_via_caps.rst
 release-2,base,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+12.4 (func SS),0,+10.4 (FF),0,0 (sign-off deck; router 0),55335,59.5,whole sign-off: SIGNOFF PASS (record within 2%),signoff_release_2.rst
 release-2,north,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),55171,65.2,whole sign-off: SIGNOFF PASS (record written),signoff_release_2.rst
+release-3,base,frozen RTL (a2ecbc0) rebuilt from a clean clone of the release commit 504df1a,GDS,+12.4 (func SS),0,+10.4 (FF),0,0 (sign-off deck; router 0),55335,59.5,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_3.rst
+release-3,north,frozen RTL (a2ecbc0) rebuilt from a clean clone of the release commit 504df1a,GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),55171,65.2,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_3.rst
