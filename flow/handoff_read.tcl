@@ -37,14 +37,18 @@ report_parasitic_annotation
 # Constraints as this session holds them. The port budgets count from -reference_pin, the register
 # clock pin nearest the mean clock arrival at this corner, which the sign-off procedure picks alike
 # in its session of one corner. The written file needs no procedure to be read.
+# early and late arrival of the clock's rising edge at a register clock pin, empty if it has none
 proc clock_pin_arrival {clock pin} {
     with_output_to_variable text {report_arrival -digits 6 $pin}
     set head "($clock ^) r "
     set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-        error "no arrival of $clock at $pin"
+    if {$at < 0} {
+        return {}
     }
-    expr {($early + $late) / 2}
+    if {[scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "arrival of $clock at $pin can't be read"
+    }
+    list $early $late
 }
 
 if {$source eq "project"} {
@@ -56,8 +60,12 @@ if {$source eq "project"} {
         if {$pin eq ""} {
             error "no reference pin for $clock"
         }
+        set arrival [clock_pin_arrival $clock $pin]
+        if {![llength $arrival]} {
+            error "no arrival of $clock at $pin"
+        }
         set mean [mean_clock_arrival $clock]
-        puts $out [format "%-8s %-6s %10.3f %10.3f  %s" $clock $corner $mean [clock_pin_arrival $clock $pin] $pin]
+        puts $out [format "%-8s %-6s %10.3f %10.3f  %s" $clock $corner $mean [expr {([tcl::mathop::+ {*}$arrival]) / 2}] $pin]
     }
     close $out
 }
@@ -85,16 +93,18 @@ close $out
 # insertion delays
 # Each register's clock arrival is taken midway between early and late, as the port budgets take
 # it. Macros and clock gates are no registers of the tree here.
-proc clock_arrivals {clock pins} {
-    set head "($clock ^) r "
+# A register that the clock reaches only through a path that the mode's case analysis blocks has no
+# rising arrival of it. It is left out and counted, with its name in the report.
+proc clock_arrivals {clock pins skipped_name} {
+    upvar $skipped_name skipped
     set found {}
     foreach pin $pins {
-        with_output_to_variable text {report_arrival -digits 6 $pin}
-        set at [string first $head $text]
-        if {$at < 0} continue
-        if {[scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-            error "arrival of $clock at $pin can't be read"
+        set arrival [clock_pin_arrival $clock $pin]
+        if {![llength $arrival]} {
+            lappend skipped $pin
+            continue
         }
+        lassign $arrival early late
         lappend found [list $early $late [expr {($early + $late) / 2}]]
     }
     return $found
@@ -131,8 +141,15 @@ if {$source eq "project" && $mode eq "func"} {
             }
         }
         foreach {group pins} [list all $all_pins ports $port_pins] {
-            lassign [arrival_summary [clock_arrivals $clock $pins]] count mean early late low high
+            set skipped {}
+            lassign [arrival_summary [clock_arrivals $clock $pins skipped]] count mean early late low high
             puts $out [format "%-8s %-15s %6d %9.3f %9.3f %9.3f %9.3f" $clock $group $count $mean $early $late [expr {$high - $low}]]
+            if {$group eq "all"} {
+                set all_skipped $skipped
+            }
+        }
+        foreach pin $all_skipped {
+            puts $out "$clock does not reach $pin in this mode"
         }
     }
     close $out
@@ -141,18 +158,17 @@ if {$source eq "project" && $mode eq "func"} {
 # the hand-off views against the project
 if {$source eq "views"} {
     set tolerance 1.0
-    set project [dict create]
-    set file [open $work_dir/project_${mode}_$corner.slack]
-    foreach line [split [string trim [read $file]] "\n"] {
-        dict set project [lrange $line 0 1] [lindex $line 2]
+    proc read_slacks {path} {
+        set file [open $path]
+        set slacks [dict create]
+        foreach line [split [string trim [read $file]] "\n"] {
+            dict set slacks [lrange $line 0 1] [lindex $line 2]
+        }
+        close $file
+        return $slacks
     }
-    close $file
-    set file [open $slack_file]
-    set views [dict create]
-    foreach line [split [string trim [read $file]] "\n"] {
-        dict set views [lrange $line 0 1] [lindex $line 2]
-    }
-    close $file
+    set project [read_slacks $work_dir/project_${mode}_$corner.slack]
+    set views [read_slacks $slack_file]
     set worst 0.0
     set misses 0
     foreach key [lsort -unique [concat [dict keys $project] [dict keys $views]]] {

@@ -1,10 +1,5 @@
-// Idle probes of the block, for the idle test only (make bench-idle). The sign-off bench observes
-// the block at its ports alone; this file adds probes bound into the kit's clock-gate cell and the
-// macro models, which end a run on a gated clock edge or a macro enable while the bench's
-// idle_check is set. The specification's clock-gating section states that, once the last record of
-// the last tile has left and no beat is offered, every gate is closed and no macro is enabled.
-// The binds name cells and macro models rather than RTL modules, so they hold in a flattened
-// netlist as well.
+// Probes for the idle test only: the binds name the kit's clock-gate cell and the macro models, so
+// they hold in the flattened netlist of a mutant too.
 
 module bru_idle_probe (
   input logic clk,
