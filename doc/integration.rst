@@ -146,7 +146,9 @@ handoff-1 (``insertion_*.rpt`` in the read-back report), with the functional con
      - 163.5 / 148.3 / 175.2 ps
      - 5.5 ps
 
-The chip balances its own tree to the mean arrival of the floorplan and corner that it uses. The
+In functional mode ``clk_core`` does not reach the 56 APB-domain registers, which it clocks only
+through the test clock mux, and the report lists them. The chip balances its own tree to the mean
+arrival of the floorplan and corner that it uses. The
 timing views already count the insertion into every arc.
 
 Clocks and resets
