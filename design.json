@@ -20,6 +20,7 @@
     "rtl/bru_sram_2p_128x64.sv",
     "rtl/bru_sram_2p_64x64.sv",
     "rtl/bru_clock_gate.sv",
+    "rtl/bru_macro_clock_gate.sv",
     "rtl/bru_clock_mux.sv",
     "rtl/bru_sync.sv",
     "rtl/bru_reset_sync.sv",

@@ -1,5 +1,6 @@
 module bru_sram_1rw_256x64 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         read_en,
   input  logic         write_en,
   input  logic [7:0]   read_addr,
@@ -9,11 +10,20 @@ module bru_sram_1rw_256x64 (
 );
 
   logic [7:0] addr;
+  logic       macro_clock;
 
   assign addr = write_en ? write_addr : read_addr;
 
+  // the macro is clocked only in a cycle in which its port is accessed
+  bru_macro_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (read_en | write_en),
+    .test_enable (test_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (read_en | write_en),
     .we_in   (write_en),
     .addr_in (addr),

@@ -193,13 +193,14 @@ module bru_top #(
   // record store, buffer r / 3, slice r % 3
   for (genvar r = 0; r < 6; r++) begin : gen_record
     bru_sram_1rw_256x64 u_record (
-      .clk        (clk_core),
-      .read_en    (record_read_en[r]),
-      .write_en   (record_write_en[r]),
-      .read_addr  (record_read_addr),
-      .write_addr (record_write_addr),
-      .wdata      (record_wdata[64*(r%3) +: 64]),
-      .rdata      (record_rdata[r])
+      .clk         (clk_core),
+      .test_enable (scan_en),
+      .read_en     (record_read_en[r]),
+      .write_en    (record_write_en[r]),
+      .read_addr   (record_read_addr),
+      .write_addr  (record_write_addr),
+      .wdata       (record_wdata[64*(r%3) +: 64]),
+      .rdata       (record_rdata[r])
     );
   end
 
@@ -301,49 +302,53 @@ module bru_top #(
   // writes them while the lanes are stopped.
   for (genvar b = 0; b < 16; b++) begin : gen_ckpt
     bru_sram_1rw_256x128 u_ckpt (
-      .clk        (lane_clock[b % LANES]),
-      .read_en    (ckpt_read_en[b % LANES][b / LANES]),
-      .write_en   (ckpt_write_en[b % LANES][b / LANES]),
-      .read_addr  (ckpt_read_addr[b % LANES]),
-      .write_addr (ckpt_write_addr[b % LANES]),
-      .wdata      (ckpt_wdata[b % LANES]),
-      .rdata      (ckpt_rdata[b % LANES][b / LANES])
+      .clk         (lane_clock[b % LANES]),
+      .test_enable (scan_en),
+      .read_en     (ckpt_read_en[b % LANES][b / LANES]),
+      .write_en    (ckpt_write_en[b % LANES][b / LANES]),
+      .read_addr   (ckpt_read_addr[b % LANES]),
+      .write_addr  (ckpt_write_addr[b % LANES]),
+      .wdata       (ckpt_wdata[b % LANES]),
+      .rdata       (ckpt_rdata[b % LANES][b / LANES])
     );
   end
 
   for (genvar b = 0; b < 16; b++) begin : gen_replay
     bru_sram_1rw_256x64 u_replay (
-      .clk        (lane_clock[b % LANES]),
-      .read_en    (replay_read_en[b % LANES][b / LANES]),
-      .write_en   (replay_write_en[b % LANES][b / LANES]),
-      .read_addr  (replay_read_addr[b % LANES]),
-      .write_addr (replay_write_addr[b % LANES]),
-      .wdata      (replay_wdata[b % LANES]),
-      .rdata      (replay_rdata[b % LANES][b / LANES])
+      .clk         (lane_clock[b % LANES]),
+      .test_enable (scan_en),
+      .read_en     (replay_read_en[b % LANES][b / LANES]),
+      .write_en    (replay_write_en[b % LANES][b / LANES]),
+      .read_addr   (replay_read_addr[b % LANES]),
+      .write_addr  (replay_write_addr[b % LANES]),
+      .wdata       (replay_wdata[b % LANES]),
+      .rdata       (replay_rdata[b % LANES][b / LANES])
     );
   end
 
   for (genvar b = 0; b < 4; b++) begin : gen_target
     bru_sram_2p_128x64 u_target (
-      .clk        (clk_core),
-      .read_en    (target_read_en[b % LANES][b / LANES]),
-      .read_addr  (target_read_addr[b % LANES]),
-      .rdata      (target_rdata[b % LANES][b / LANES]),
-      .write_en   (target_write_en[b]),
-      .write_addr (target_write_addr),
-      .wdata      (target_wdata[b])
+      .clk         (clk_core),
+      .test_enable (scan_en),
+      .read_en     (target_read_en[b % LANES][b / LANES]),
+      .read_addr   (target_read_addr[b % LANES]),
+      .rdata       (target_rdata[b % LANES][b / LANES]),
+      .write_en    (target_write_en[b]),
+      .write_addr  (target_write_addr),
+      .wdata       (target_wdata[b])
     );
   end
 
   for (genvar b = 0; b < 4; b++) begin : gen_color
     bru_sram_2p_64x64 u_color (
-      .clk        (lane_clock[b % LANES]),
-      .read_en    (color_read_en[b % LANES][b / LANES]),
-      .read_addr  (color_read_addr[b % LANES]),
-      .rdata      (color_rdata[b % LANES][b / LANES]),
-      .write_en   (color_write_en[b % LANES][b / LANES]),
-      .write_addr (color_write_addr[b % LANES]),
-      .wdata      (color_wdata[b % LANES])
+      .clk         (lane_clock[b % LANES]),
+      .test_enable (scan_en),
+      .read_en     (color_read_en[b % LANES][b / LANES]),
+      .read_addr   (color_read_addr[b % LANES]),
+      .rdata       (color_rdata[b % LANES][b / LANES]),
+      .write_en    (color_write_en[b % LANES][b / LANES]),
+      .write_addr  (color_write_addr[b % LANES]),
+      .wdata       (color_wdata[b % LANES])
     );
   end
 
