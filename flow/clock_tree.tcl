@@ -7,21 +7,32 @@ set block [ord::get_db_block]
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
-# macro clock pins
-# The tree builder would put the macros on a tree of their own, clocked well ahead of the registers
-# that talk to them. Their clock pins are taken off before the tree and hung on its leaves after.
-set macro_clocks {}
+# macro clock gates
+# The tree builder would put each macro's gate on a tree of its own, clocked well ahead of the
+# registers that talk to the macro. The gates' clock pins are taken off before the tree and hung on
+# its leaves after.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend macro_clocks [list $iterm [$net getName]]
-        $iterm disconnect
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "" || [[$gate getMaster] getName] ne $macro_gate_cell} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a $macro_gate_cell"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend macro_gates [list $gate $iterm [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
     }
 }
-puts "macro clock pins taken off: [llength $macro_clocks]"
+puts "macro clock gates taken off: [llength $macro_gates]"
 
 # root at the centre of the core
 set core [$block getCoreArea]
@@ -35,7 +46,7 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
-# macros onto the nearest leaf of the tree below their own clock net
+# macro gates onto the nearest leaf of the tree below their own clock net
 proc is_register {inst} {
     regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -110,22 +121,15 @@ proc beside_pin {iterm} {
     return [list $x $y]
 }
 
-# Each macro gets a buffer of its own beside its clock pins, fed from the leaf whose registers lie
-# nearest, so that the leaf's wire to it stays light and the macro is clocked with those registers.
-set macro_insts {}
-foreach entry $macro_clocks {
-    lassign $entry iterm net_name
-    set inst [$iterm getInst]
-    dict lappend macro_nets [$inst getName] $net_name
-    dict lappend macro_pins [$inst getName] $iterm
-}
+# Each gate stands beside its macro clock pin, fed from the leaf whose registers lie nearest, so that
+# the leaf's wire to it stays light and the macro is clocked with those registers.
 set leaves_of [dict create]
-dict for {name pins} $macro_pins {
-    set net_name [lindex [dict get $macro_nets $name] 0]
+foreach entry $macro_gates {
+    lassign $entry gate iterm net_name
     if {![dict exists $leaves_of $net_name]} {
         dict set leaves_of $net_name [leaf_nets $net_name]
     }
-    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf [dict get $leaves_of $net_name] {
@@ -137,19 +141,18 @@ dict for {name pins} $macro_pins {
         }
     }
     if {$best eq ""} {
-        error "no leaf of $net_name for $name"
+        error "no leaf of $net_name for [$gate getName]"
     }
 
-    # the macro's buffer stands in for the leaf's own, so it hangs on the net that feeds the leaf
+    # the gate stands in for the leaf's own buffer, so it hangs on the net that feeds the leaf
     set feed [leaf_feed $best]
-    foreach iterm $pins {
-        $iterm connect $feed
-    }
-    set loads [lmap iterm $pins { get_pins "$name/[[$iterm getMTerm] getName]" }]
-    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads \
-        -location [beside_pin [lindex $pins 0]] -buffer_name macro_clock -net_name macro_clock]
-    set_dont_touch $buffer
-    puts [format "%-36s on %s, beside %s, %.1f um from its registers" $name [$feed getName] [$best getName] [microns $best_distance]]
+    [$gate findITerm CLK] connect $feed
+    lassign [beside_pin $iterm] gate_x gate_y
+    $gate setLocation [dbu $gate_x] [dbu [expr {$gate_y - $row_height / 2}]]
+    $gate setPlacementStatus PLACED
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "%-44s on %s, beside %s, %.1f um from its registers" [$gate getName] [$feed getName] \
+        [$best getName] [microns $best_distance]]
 }
 detailed_placement
 

@@ -87,7 +87,8 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+# each macro clock pin has a gate of its own, strong enough to drive the pin as a BUFx8 did
+set macro_gate_cell ICGx5_ASAP7_75t_L
 # hold is repaired at both corners with a little in hand for the extracted wires
 set hold_margin 8
 set corners {slow fast}

@@ -12,7 +12,7 @@ export LANES VARIANT FLOW_DIR NETLIST SYNTH_DIR SYNTH_THREADS
 include tools/flow.mk
 
 .PHONY: synth floorplan scan-replace macro-place pin-place taps power-grid global-place scan-stitch placed \
-        clock-tree global-route detail-route shift-repair fill route final gds layout flow-picture check-floorplan early \
+        clock-tree global-route detail-route shift-repair fill route final gds layout macro-clocks flow-picture check-floorplan early \
         signoff check-layout flow-ci FORCE
 
 # A stage's .sum holds the hash of its inputs' content and is rewritten only when that changes, so a
@@ -74,6 +74,19 @@ shift-repair: $(FLOW_DIR)/13_shift_repair.odb
 fill:         $(FLOW_DIR)/14_fill.odb
 route:        $(FLOW_DIR)/14_fill.odb
 final:        $(FLOW_DIR)/final.odb
+
+# macro clock arrival and the macro gates' clock-gating checks, after the tree and on the final database
+MACRO_CLOCK_STAGES := 10_clock_tree final
+MACRO_CLOCK_REPORTS := $(foreach stage,$(MACRO_CLOCK_STAGES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/macro_clocks_$(stage)_$(corner).rpt))
+
+$(FLOW_DIR)/reports/macro_clocks_%.rpt: flow/macro_clocks.tcl $(FLOW_COMMON) constraints/bru_func.sdc FORCE
+	@mkdir -p $(@D)
+	stage=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
+	MACRO_CLOCKS_DB=$(FLOW_DIR)/$$stage.odb MACRO_CLOCKS_CORNER=$$corner MACRO_CLOCKS_REPORT=$@ \
+	    $(PNR_RUN) flow/macro_clocks.tcl > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }
+	@cat $@
+
+macro-clocks: $(MACRO_CLOCK_REPORTS)
 
 # GDS, merged by KLayout from the final DEF and the cells' layouts
 STREAM_INPUTS = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/stream_inputs.tcl)
