@@ -98,11 +98,25 @@ Mutant survivors
 ----------------
 
 The bench observes the block at its ports alone. The idle test (``make bench-idle``) builds the
-same bench with the probes of ``tests/idle`` added. They are bound into the kit's clock-gate cell
-and the macro models, and end a plain run on any gated-clock edge or macro enable during the idle
-spell of two sweeps after its last record, as the clock-gating section of the specification
-requires. The planted fault ``loader_gate_open_while_idle`` (the loader's clock gate held open by
-its test enable) fails it.
+same bench with the probes of ``tests/idle`` added and repeats the plain runs that end in an idle
+spell. The probes are bound into the kit's clock-gate cells (``ICGx1`` of the unit gates,
+``ICGx5`` of the macro gates) and into the macro models. A run fails on either of two events:
+
+* a gated-clock edge or a macro enable during the idle spell of two sweeps after the last record,
+  as the clock-gating section of the specification requires
+* at any time in the run, an edge at a macro clock pin (``clk``, ``rclk`` or ``wclk``) in a cycle
+  in which that pin's port is not accessed, which is to say with ``ce_in``, ``ren_in`` or
+  ``wen_in`` low at the edge
+
+Each of the 54 macro clock pins has a probe of its own. The probes count themselves at time zero,
+and a run with any other count fails at its first core edge. The second check holds from time zero. The bench asserts ``rst_core_n``
+before the first core edge, and a macro gate's enable is the macro's own enable, so no edge has to
+be excused before the reset takes effect.
+
+A macro gate held open is invisible at the ports, and the idle spell misses it when the gate
+hangs behind a lane gate, which is closed then. The planted faults ``loader_gate_open_while_idle``
+(the loader's clock gate held open by its test enable) and ``macro_gate_open`` (the gate of replay
+bank 3 held open in the same way) each fail the idle test.
 
 Sign-off draws mutants from the RTL and runs every bench run on each, without the idle probes.
 The survivors below were left by the draws of the default seed and of seed 5. For each

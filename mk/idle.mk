@@ -1,6 +1,8 @@
-# The idle test: the bench with the idle probes of tests/idle added, over the runs that end in an
-# idle spell. It checks the specification's statement that every clock gate is closed and no macro
-# is enabled once the block is idle, which the bench cannot see at the ports.
+# The idle test: the bench with the probes of tests/idle added, over the runs that end in an idle
+# spell. It checks what the bench cannot see at the ports: every clock gate is closed and no macro
+# is enabled once the block is idle, as the specification states, and in the whole run a macro clock
+# pin takes an edge only in a cycle in which its port is accessed. A run fails unless all 54 macro
+# clock pins are probed.
 IDLE_BUILD   := $(BUILD)/bench-idle
 IDLE_RUNS    := small backtoback stress endskip boundary random late
 IDLE_PROBES  := tests/idle/bru_idle_probes.sv

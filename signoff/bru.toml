@@ -211,3 +211,9 @@ build = "python3 tests/faults/damage_views.py build/handoff/base/bru_top.lef abs
 command = "make handoff-readback VARIANT=base"
 says = "don't match the netlist"
 needs = ["build/handoff/base/bru_top.v", "build/handoff/base/bru_top_SS.spef", "build/handoff/base/bru_top_FF.spef", "build/handoff/base/bru_top.lef", "build/handoff/base/bru_top_SS.lib", "build/handoff/base/bru_top_FF.lib"]
+
+[[fault]]
+name = "macro_gate_open"
+patch = "tests/faults/macro_gate_open.patch"
+command = "make bench-idle-small"
+says = "macro clock edge without an access"
