@@ -121,3 +121,51 @@ Second review
      - configuration held in the core, loaded between tiles by a handshake whose source registers
        the APB reset does not clear
      - bench run ``apb_reset``
+
+Macro clock gating
+------------------
+
+The change of release 1.1, a clock gate in front of each macro clock pin, was reviewed against
+the statement of work, the plan and the released design. Resets of either domain in mid-tile,
+the first access after a reset, scan shift and the test clock mux, a two-port macro read and
+written in one cycle, the write D cycles after a read, tile boundaries and idle were worked
+through without a fault, because each gate enable is the signal that already qualifies the
+macro's own port and is 0 in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - an ``ICGx1`` into a macro clock pin (about 27 fF with its wire) gives 196 ps and 385 ps of
+       slew at SS, which fails the clock-pin slew limit and the macro's 227 ps maximum
+       transition, and clocks the macro 146 ps later than the ``BUFx8`` of release 1.0, so about
+       4,470 macro input pins lose that much hold margin
+     - high
+     - a macro gate wrapper on the kit's ``ICGx5`` (LVT), placed beside the pin and hung on the
+       net that feeds the nearest registers' leaf, where the macro buffer hung
+     - sign-off ``clocks`` and ``electrical`` on both floorplans; macro clock arrival against the
+       register mean at SS and FF and the hold-buffer count before and after, in the run record
+       of the macro clock gating layouts
+   * - G2
+     - a macro gate with its enable or test pin stuck at 1 clocks the macro as release 1.0 did,
+       and the macro's own enables still qualify every access, so the locked bench cannot catch
+       it, and the mutant bar was met exactly by release 1.0's default draw
+     - medium
+     - the bench stays locked; mutants drawn on the changed RTL before the layout work; a gate
+       held open is caught by the idle test, and a survivor gets a written argument
+     - sign-off ``mutants`` on the changed RTL with the default seed and seed 9 (record of the
+       mutant draws); idle test with the planted fault ``macro_gate_open``
+   * - G3
+     - the plan counted six of 54 pins per cycle, where one lane's backward pair clocks five,
+       and the workload averages 3.3; 5.9 mW of the macros' 167.3 mW is leakage, which gating
+       keeps
+     - low
+     - access count and estimate corrected (about 16 mW left in the macros' own tables, about
+       197 mW in all), target 220 mW
+     - sign-off ``power`` on both floorplans, with the split by macro type

@@ -40,8 +40,9 @@ Structure
      - ``bru_regs``
      - APB3 slave on ``clk_apb``, configuration and status crossings
    * - wrappers
-     - ``bru_sram_*``, ``bru_clock_gate``, ``bru_clock_mux``, ``bru_sync``, ``bru_reset_sync``
-     - one per SRAM shape, clock gate, test clock mux, synchronizers
+     - ``bru_sram_*``, ``bru_clock_gate``, ``bru_macro_clock_gate``, ``bru_clock_mux``,
+       ``bru_sync``, ``bru_reset_sync``
+     - one per SRAM shape, unit and macro clock gates, test clock mux, synchronizers
 
 ``LANES`` identical lanes work in lockstep. Lane l owns the pixels p with p mod ``LANES`` = l.
 Every pass is Gaussian-major: the sequencer reads a Gaussian's record once and broadcasts it, and
@@ -180,23 +181,56 @@ are taken from the last flop, so the reset asserts on a clock edge as well. An a
 assertion that reached ``west_ready`` through a gate could fall just at the binning unit's
 sampling edge and leave its flops disagreeing about a beat. Registers take the reset
 synchronously, so that every functional flip-flop can become a scan flip-flop (the ASAP7 scan
-flop has no asynchronous reset). Every clock-gate enable is forced on while its domain is in
-reset, so that gated registers see the edges that reset them. ``west_ready``, ``east_valid`` and
-``apb_pready`` are ANDed with their domain's logic reset.
+flop has no asynchronous reset). The enable of every unit clock gate is forced on while its
+domain is in reset, so that gated registers see the edges that reset them. ``west_ready``,
+``east_valid`` and ``apb_pready`` are ANDed with their domain's logic reset.
 
-Clock gates (the kit's ICG cell behind ``bru_clock_gate``) stop each idle lane, the reduction
-and the loader. The enables come from the sequencer's always-on logic and cover every pair still
-in a pipeline. Once the last record of the last tile has left and no beat is offered, every
-gate is closed and no macro is enabled. The clock tree is built from a root at the centre of the
-core, with the SRAM clock pins balanced with the registers that talk to them.
+Clock gating is done at two levels. Unit gates (the kit's ``ICGx1`` behind ``bru_clock_gate``)
+stop each idle lane, the reduction and the loader. Their enables come from the sequencer's
+always-on logic and cover every pair still in a pipeline. Behind them, each of the 54 macro
+clock pins has a gate of its own inside its SRAM wrapper (``bru_macro_clock_gate``), so that a
+macro is clocked only in a cycle in which its port is accessed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - clock pin
+     - gate enable
+     - gate clock
+   * - record store (6), checkpoint (16), replay (16)
+     - ``clk``
+     - ``read_en | write_en`` of the wrapper
+     - ``clk_core`` (record store), lane clock (checkpoint, replay)
+   * - target pixels (4)
+     - ``rclk``, ``wclk``
+     - ``read_en``, ``write_en``
+     - ``clk_core``
+   * - remaining color (4)
+     - ``rclk``, ``wclk``
+     - ``read_en``, ``write_en``
+     - lane clock
+
+The macro gate drives the macro pin directly, so it is the kit's ``ICGx5`` in the low threshold
+flavour (about 57 ps at SS into the 27 fF of a macro clock pin and its wire). The unit gates'
+``ICGx1`` would give 385 ps of slew there, beyond the macro's 227 ps maximum transition. The
+macros need no clock edge in reset, so the macro gates take the port enables alone, which are 0
+in reset. Only the unit gates are forced on in reset. With one lane, a backward pair clocks five
+macro pins, a forward pair two and a replay pair three, and the workload averages 3.3 of the 54
+pins per cycle.
+
+Once the last record of the last tile has left and no beat is offered, every gate is closed and
+no macro is enabled. The clock tree is built from a root at the centre of the core. Each macro
+gate is placed beside its macro's clock pin and hung on the net that feeds the nearest
+registers' leaf, so that the macro pins are balanced with the registers that talk to them.
 
 Test
 ----
 
 ``scan_mode`` selects ``clk_core`` for the APB domain through ``bru_clock_mux`` and bypasses both
 reset synchronizers, so the shift mode has one clock. Eight chains are stitched by location after
-global placement, with lengths within 5% of each other. Clock gates take ``scan_en`` on their
-test enable. In the functional mode ``scan_mode`` and ``scan_en`` are 0 by case analysis, and in
+global placement, with lengths within 5% of each other. Unit and macro clock gates take
+``scan_en`` on their test enable, so every macro is clocked while the chains shift. In the functional mode ``scan_mode`` and ``scan_en`` are 0 by case analysis, and in
 the shift mode both are 1.
 
 Timing budgets
