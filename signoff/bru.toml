@@ -11,6 +11,11 @@ synth = "build/flow/synth/bru_top.v"
 def = "build/flow/$variant/final.def"
 gds = "build/flow/$variant/final.gds"
 
+# workload power at SS with every macro clock pin gated by its port's access
+[[goal]]
+figure = "power_mw"
+max = 220
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bru_func.sdc"]
