@@ -124,7 +124,9 @@ proc beside_pin {iterm} {
 # Each gate stands beside its macro clock pin, fed from the leaf whose registers lie nearest, so that
 # the leaf's wire to it stays light and the macro is clocked with those registers.
 set leaves_of [dict create]
+set index -1
 foreach entry $macro_gates {
+    incr index
     lassign $entry gate iterm net_name
     if {![dict exists $leaves_of $net_name]} {
         dict set leaves_of $net_name [leaf_nets $net_name]
@@ -147,6 +149,7 @@ foreach entry $macro_gates {
     # the gate stands in for the leaf's own buffer, so it hangs on the net that feeds the leaf
     set feed [leaf_feed $best]
     [$gate findITerm CLK] connect $feed
+    lset macro_gates $index [list $gate $iterm $net_name $feed $best]
     lassign [beside_pin $iterm] gate_x gate_y
     $gate setLocation [dbu $gate_x] [dbu [expr {$gate_y - $row_height / 2}]]
     $gate setPlacementStatus PLACED
@@ -160,6 +163,54 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
+
+# middle of the early and late arrival of the clock's rising edge at a pin, at the slow corner
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of clk_core at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc driver_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# A gate is slower than the buffer that it replaces, so a macro pin can trail its registers' leaf
+# by most of a tree level. Such a gate moves up to the net that feeds its own, where the macro pin
+# lands nearer its registers.
+set raised 0
+foreach entry $macro_gates {
+    lassign $entry gate iterm net_name feed best
+    set leaf_arrivals {}
+    foreach sink [$best getITerms] {
+        if {![$sink isInputSignal] || ![is_register [$sink getInst]]} continue
+        lappend leaf_arrivals [clock_arrival [sta_pin $sink]]
+    }
+    set leaf_arrival [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+    set lag [expr {[clock_arrival [sta_pin $iterm]] - $leaf_arrival}]
+    if {![string match BUF* [[[[driver_output $feed] getInst] getMaster] getName]]} continue
+    set parent [leaf_feed $feed]
+    set level [expr {[clock_arrival [sta_pin [driver_output $feed]]] - [clock_arrival [sta_pin [driver_output $parent]]]}]
+    if {$lag > $level / 2} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $parent
+        incr raised
+        puts [format "%-44s up to %s, %.1f ps behind its leaf, %.1f ps a level" [$gate getName] [$parent getName] $lag $level]
+    }
+}
+puts "macro gates raised a level: $raised"
+estimate_parasitics -placement
 
 report_clock_latency > $report_dir/cts_latency.rpt
 report_clock_skew >> $report_dir/cts_latency.rpt

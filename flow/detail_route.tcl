@@ -56,7 +56,7 @@ if {$antennas} {
 
 # repair on extracted wires, routed again after each round
 repair_routed_timing -setup_margin $repair_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules] -skip_antennas
+    -extract_args [list -ext_model_file $extraction_rules] -skip_antennas -all_gains
 
 detailed_route -output_drc $report_dir/route_drc_final.rpt -verbose 1
 check_wiring

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-open_stage 14_fill 1 $corners
+open_stage 15_fill 1 $corners
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 

@@ -12,7 +12,7 @@ export LANES VARIANT FLOW_DIR NETLIST SYNTH_DIR SYNTH_THREADS
 include tools/flow.mk
 
 .PHONY: synth floorplan scan-replace macro-place pin-place taps power-grid global-place scan-stitch placed \
-        clock-tree global-route detail-route shift-repair fill route final gds layout macro-clocks flow-picture check-floorplan early \
+        clock-tree global-route detail-route shift-repair func-repair fill route final gds layout macro-clocks flow-picture check-floorplan early \
         signoff check-layout flow-ci FORCE
 
 # A stage's .sum holds the hash of its inputs' content and is rewritten only when that changes, so a
@@ -55,8 +55,10 @@ $(eval $(call stage,10_clock_tree,clock_tree,$(FLOW_DIR)/9_placed.odb constraint
 $(eval $(call stage,11_global_route,global_route,$(FLOW_DIR)/10_clock_tree.odb constraints/bru_func.sdc))
 $(eval $(call stage,12_detail_route,detail_route,$(FLOW_DIR)/11_global_route.odb constraints/bru_func.sdc))
 $(eval $(call stage,13_shift_repair,shift_repair,$(FLOW_DIR)/12_detail_route.odb constraints/bru_shift.sdc))
-$(eval $(call stage,14_fill,fill,$(FLOW_DIR)/13_shift_repair.odb))
-$(eval $(call stage,final,final,$(FLOW_DIR)/14_fill.odb constraints/bru_func.sdc))
+$(eval $(call stage,14_func_repair,func_repair,$(FLOW_DIR)/13_shift_repair.odb constraints/bru_func.sdc))
+$(eval $(call stage,15_fill,fill,$(FLOW_DIR)/14_func_repair.odb))
+$(eval $(call stage,final,final,$(FLOW_DIR)/15_fill.odb constraints/bru_func.sdc))
+$(eval $(call stage,final_shift,shift_report,$(FLOW_DIR)/final.odb constraints/bru_shift.sdc))
 
 floorplan:    $(FLOW_DIR)/1_floorplan.odb
 scan-replace: $(FLOW_DIR)/2_scan_replace.odb
@@ -71,8 +73,9 @@ clock-tree:   $(FLOW_DIR)/10_clock_tree.odb
 global-route: $(FLOW_DIR)/11_global_route.odb
 detail-route: $(FLOW_DIR)/12_detail_route.odb
 shift-repair: $(FLOW_DIR)/13_shift_repair.odb
-fill:         $(FLOW_DIR)/14_fill.odb
-route:        $(FLOW_DIR)/14_fill.odb
+func-repair:  $(FLOW_DIR)/14_func_repair.odb
+fill:         $(FLOW_DIR)/15_fill.odb
+route:        $(FLOW_DIR)/15_fill.odb
 final:        $(FLOW_DIR)/final.odb
 
 # macro clock arrival and the macro gates' clock-gating checks, after the tree and on the final database
@@ -96,7 +99,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream.py flow/stream_inputs.t
 	    || { tail -20 $(FLOW_DIR)/stream.log; exit 1; }
 
 gds: $(FLOW_DIR)/final.gds
-layout: gds
+layout: gds $(FLOW_DIR)/final_shift.odb
 
 # pictures of the placed and routed design, drawn by OpenROAD from the DEF
 runs/bru_$(VARIANT)_routed.png: $(FLOW_DIR)/final.odb flow/picture.tcl

@@ -167,13 +167,13 @@ def marker_count(path):
 
 
 def check_router(flow_dir, reports, report, findings):
-    for stage in ("12_detail_route", "13_shift_repair"):
+    for stage in ("12_detail_route", "13_shift_repair", "14_func_repair"):
         path = os.path.join(flow_dir, stage + ".log")
         count = last_router_count(path)
         report(f"router violations after {stage}", str(count), path)
         if count:
             findings.append(Finding("layout-router-drc", "routing", "rules/*", f"{count} router violations in {path}"))
-    for name in ("route_drc_final.rpt", "route_drc_shift.rpt", "final_drc.rpt"):
+    for name in ("route_drc_final.rpt", "route_drc_shift.rpt", "route_drc_func.rpt", "final_drc.rpt"):
         path = os.path.join(reports, name)
         count = marker_count(path)
         report("router markers", str(count), path)
@@ -357,7 +357,7 @@ def check_power_grid(flow_dir, report, findings):
 
 
 def check_constraints(flow_dir, report, findings):
-    for stage, mode in (("final", "func"), ("13_shift_repair", "shift")):
+    for stage, mode in (("final", "func"), ("13_shift_repair", "shift"), ("final_shift", "shift")):
         path = os.path.join(flow_dir, stage + ".log")
         text = read_text(path)
         unmatched = re.findall(r"^\[(?:WARNING|ERROR) STA-\d+\].*(?:not found|no valid objects|matches no).*$",
