@@ -110,7 +110,12 @@ runs/bru_$(VARIANT)_placed.png: $(FLOW_DIR)/9_placed.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -threads 2 -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-flow-picture: runs/bru_$(VARIANT)_placed.png runs/bru_$(VARIANT)_routed.png
+# floorplan picture without wiring, drawn by KLayout from the final DEF
+runs/bru_$(VARIANT)_floorplan.png: $(FLOW_DIR)/final.odb flow/floorplan_picture.py flow/stream_inputs.tcl flow/platform.tcl
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(FLOW_DIR)/final.def --lef $(filter %.lef,$(STREAM_INPUTS)) --out $@ \
+	    > $(FLOW_DIR)/floorplan_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan_picture.log; exit 1; }
+
+flow-picture: runs/bru_$(VARIANT)_placed.png runs/bru_$(VARIANT)_routed.png runs/bru_$(VARIANT)_floorplan.png
 
 check-floorplan: $(FLOW_DIR)/9_placed.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
