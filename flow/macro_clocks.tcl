@@ -37,7 +37,7 @@ set middles {}
 set cut_off 0
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell ref_name] in $macro_masters} continue
     if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} continue
     set middle [clock_pin_arrival [get_full_name $pin]]
     if {$middle eq ""} {
@@ -55,15 +55,14 @@ puts $out [format "%-20s %5s %9s %9s %9s" master pins low_ps mean_ps high_ps]
 set macro_pins 0
 set by_master [dict create]
 foreach cell [get_cells -hierarchical *] {
-    if {![get_property $cell is_macro]} continue
-    foreach pin_name $macro_clock_pins {
-        set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
-        if {$pin eq ""} continue
+    if {[get_property $cell ref_name] ni $macro_masters} continue
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin name] ni $macro_clock_pins} continue
         set middle [clock_pin_arrival [get_full_name $pin]]
         if {$middle eq ""} {
             error "no arrival of clk_core at [get_full_name $pin]"
         }
-        dict lappend by_master [get_property [get_property $cell liberty_cell] name] [expr {$middle - $mean}]
+        dict lappend by_master [get_property $cell ref_name] [expr {$middle - $mean}]
         incr macro_pins
     }
 }
