@@ -119,7 +119,7 @@ hangs behind a lane gate, which is closed then. The planted faults ``loader_gate
 bank 3 held open in the same way) each fail the idle test.
 
 Sign-off draws mutants from the RTL and runs every bench run on each, without the idle probes.
-The survivors below were left by the draws of the default seed and of seed 5. For each
+The survivors below were left by the draws of the default seed and of seeds 5 and 9. For each
 survivor, the effect at the ports was traced through the RTL.
 
 .. list-table::
@@ -192,6 +192,32 @@ survivor, the effect at the ports was traced through the RTL.
        domain and comes at least one APB cycle (10 ns) after the request fell or an APB reset
        began. The synchronized request follows a fall within three core cycles (2.7 ns), so
        it is low at every launch, and every copy carries the value of the first.
+   * - the write enable held at 1 in the clock-gate enable of checkpoint bank 0
+       (``bru_sram_1rw_256x128``)
+     - no input can show it at the ports. The gate then passes every edge of the lane clock to
+       the bank, but the macro's chip enable is still ``read_en | write_en``, so an edge without
+       an access neither writes nor changes the read data, which the macro holds until its next
+       read. Only power shows the extra edges. The idle test catches it: each of its runs fails
+       at the first core edge, in reset, where the lane clock runs and the bank is not accessed.
+   * - the test for a zero T that counts a pair as skipped (``bru_lane_forward``) comparing the
+       exponent with 8, not 0
+     - no input can show it. A stored T is 1, 0 for an ended pixel, or at least ``T_END``
+       (biased exponent 113), so only T = 0 is affected, and such a pair is no longer counted
+       as skipped unless its alpha is. It then forms T' = 0 x (1 - alpha) = 0, which is below
+       ``T_END``, so the end branch writes T = 0, keeps C and puts alpha = G = 0 into the replay
+       word, which is what the skip writes.
+   * - the flush to zero of a difference below the smallest normal never taken in the tile
+       accumulator of the blue color gradient (``bru_fp32_add`` in ``bru_reduce_accumulator``)
+     - no input can show it. Colors and targets are FP16 normals or zero, because subnormals
+       are read as zero, so they are at least 2\ :sup:`-14` in magnitude. Alpha is at least
+       2\ :sup:`-8` and T at least ``T_END``, above 2\ :sup:`-14`. A nonzero forward color term is
+       an FP32 value of at least 2\ :sup:`-36`, which is a multiple of 2\ :sup:`-59`, and so are
+       C and the residual C - target. dC is 0 or at least 2\ :sup:`-58`, the weight alpha T at
+       least 2\ :sup:`-22`, and a nonzero pair gradient a TF32 value of at least 2\ :sup:`-80`,
+       which is a multiple of 2\ :sup:`-90`. FP32 sums of multiples of 2\ :sup:`-90` stay
+       multiples of it, so a difference in the accumulator is 0 or at least 2\ :sup:`-90` and
+       never reaches the flush range below 2\ :sup:`-126`. Infinite and NaN operands take the
+       branches ahead of the test.
 
 The draw with seed 5 left nine survivors. Three are of the classes argued above: the pair
 register's ``record_start`` condition stuck or inverted for ``neg_mean_y_slot`` and ``r_slot``,
@@ -215,3 +241,29 @@ by runs that were extended for them:
 
 Both were seen to fail their runs in a build of the seed 5 draw's mutated netlist with this
 bench, and the draws recorded in ``runs/mutants.rst`` count them as caught.
+
+The default draw and the draw with seed 9 on the RTL with macro clock gating left nine
+survivors. Five had rows above already. One of them is the loader's clock gate held open by its
+test enable, which the draw's note names through another net of ``scan_en``. Three have new rows
+above: checkpoint bank 0's gate held open by its enable, the zero-T test and the accumulator's
+flush. The last one is caught only by a core reset shorter than any that the bench applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - the scan-mode select inverted at the reset bypass of lane 0 in the core reset
+       synchronizer (``bru_reset_sync``)
+     - a core reset whose pin is low over at most two core edges, two edges after the last pair
+       of a backward sweep, with the stream going on (``tests/mutants/short_reset_tb.sv``). Lane
+       0 is then in reset only while the pin is low as well, so it never samples its reset. The
+       Gaussian's last pairs wait behind the closed lane gate until the next tile starts and
+       leave as an extra record ahead of that tile's records. The bench holds the pin low over
+       12 edges or more, and then the mutant only releases the lane four edges early, while
+       the sequencer is still in reset and offers no pair.
+
+The specification sets no shortest core reset, so the short pulse is a legal input. The run
+stands outside the bench, which is locked for this release, and is not part of CI. It passes
+on the design with the pin low over 1, 2, 3 and 12 edges and fails with the mutant at 1 and 2
+edges.

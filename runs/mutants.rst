@@ -1,6 +1,167 @@
 Mutant draws
 ============
 
+Draws on the macro clock gating RTL
+-----------------------------------
+
+Both draws ran on commit b223fb7, which puts a clock gate in front of each of the 54 macro clock
+pins inside the SRAM wrappers. Later commits change no RTL. The default seed was drawn as part
+of the function checks, with ``signoff run signoff/bru.toml -j 3 --only
+lock,design,bench,coverage,mutants --out build/so-func-11``, and seed 9, not drawn before, alone
+with ``signoff run signoff/bru.toml -j 3 --only mutants --seed 9 --out build/so-mut-seed9``. The
+other function checks of the first run passed: lock 3 of 3, design 14 of 14, bench 15 of 15 and
+coverage 3 of 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - caught
+     - survivors
+   * - default seed
+     - PASS, 2 of 2 items, 538 s
+     - all 26 of 30, control 18 of 20 (1 more proved equivalent)
+     - 6, 12, 15, 24, 90, 92
+   * - seed 9
+     - PASS, 2 of 2 items, 389 s
+     - all 27 of 30 (1 more proved equivalent), control 20 of 20
+     - 13, 19, 27
+
+The default draw meets its bar exactly: 26 of 30 caught over all modules is the least that is
+accepted. Two of its survivors hold a clock gate open, and both pass the locked bench, as the
+design review's finding G2 expected. Excerpt of the two runs' logs and reports::
+
+  PASS  bench        15 of 15 items passed, 110 s
+  PASS  mutants      2 of 2 items passed, 538 s
+    all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    note: survivor 12 (all): rtl/bru_sram_1rw_256x128.sv:20: gen_ckpt[0].u_ckpt.write_en stuck at 1 in 'read_en | write_en', in the logic of gen_ckpt[0].u_ckpt.u_clock_gate.enable
+    note: survivor 24 (all): rtl/bru_clock_gate.sv:8: gen_ckpt[0].u_ckpt.u_clock_gate.test_enable stuck at 1 at pin SE of u_gate_loader.u_cell
+  PASS  mutants      2 of 2 items passed, 389 s
+    all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    note: survivor 13 (all): rtl/bru_lane_forward.sv:74: gen_lane[0].u_lane.u_forward.transmittance[26] inverted in 'transmittance[30:23] == 8'd0', ...
+    note: survivor 19 (all): rtl/bru_reset_sync.sv:46: u_clock_mux_apb.select inverted at pin A2 of u_reset_core.gen_bypass[4].u_bypass
+    note: survivor 27 (all): rtl/bru_fp32_add.sv:179: 'near_exp[9] || near_exp == 10'd0' stuck at 0, in the logic of u_reduce.gen_gradient[8].u_accumulator.u_accumulate.result
+
+Mutant 24 is not a macro gate. Its note names the net by one of the names of ``scan_en``, but the
+pin is the test enable of the loader's clock gate, and in the draw's mutated netlist the mutant's
+select reaches that pin alone::
+
+  assign _07760_ = scan_en | _07901_[24];
+  ICGx1_ASAP7_75t_R \u_gate_loader.u_cell  ( ... .SE(_07760_) );
+
+It is survivor 23 of the earlier default draws, whose note reached the same pin through
+``gen_lane[0].u_gate_lane.test_enable``. Survivors 6, 15, 90 and 92 carry the same text as
+survivors 6, 13, 90 and 92 of those draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - covered by
+   * - default 6
+     - an FP16 infinity in the record's Q factor converted to NaN
+     - argument in the testbench reference, as before
+   * - default 12
+     - the write enable held at 1 in the clock-gate enable of checkpoint bank 0
+     - new argument, and the idle test fails every run at core edge 0
+   * - default 15
+     - the sign branch of the T < ``T_END`` compare using a wrong bit of a negative T'
+     - argument, as before
+   * - default 24
+     - the test enable of the loader's clock gate held at 1
+     - argument, as before, and the idle test fails every run in its idle spell
+   * - default 90
+     - ``index_slot`` written in every cycle
+     - argument, as before
+   * - default 92
+     - the CONTROL write taken in every state of the APB access
+     - argument, as before
+   * - seed 9 13
+     - the zero-T test that counts a pair as skipped comparing the exponent with 8
+     - new argument
+   * - seed 9 19
+     - the scan-mode select inverted at the reset bypass of lane 0
+     - a core reset shorter than three edges, in a testbench outside the locked bench
+   * - seed 9 27
+     - the near-path flush never taken in the blue color gradient's tile accumulator
+     - new argument
+
+Each of mutants 12, 24 and 19 was applied as an RTL change to a scratch worktree of HEAD
+(cdb7eb7, with ``git worktree add``, then ``git apply``) and built in a folder of its own under
+``/var/cache``. Mutant 12 is ``tests/mutants/ckpt_gate_enable_held.patch``. The wrapper cannot
+tell its instances apart, so the patch gives it a parameter that ``bru_top`` sets for bank 0
+alone, and the gate's enable becomes ``read_en | (write_en | 1)`` there, as in the mutated
+netlist, while the macro's chip enable stays as it is. Mutant 24 is the change of the planted
+fault ``loader_gate_open_while_idle`` (``tests/faults/idle_gate_open.patch``). Mutant 19 is
+``tests/mutants/lane_reset_bypass_inverted.patch``. The test enable of checkpoint bank 0's gate
+tied to 1, the other case of finding G2, was run the same way, though no draw holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ``make bench-idle``
+     - ``make bench``
+   * - HEAD
+     - 7 of 7 PASS
+     - not run here (the sign-off bench passed 15 of 15)
+   * - mutant 12
+     - 7 of 7 FAIL, each at core edge 0
+     - 11 of 11 PASS, 538,486 cycles
+   * - mutant 24
+     - 7 of 7 FAIL, in each run's idle spell
+     - 11 of 11 PASS, 538,486 cycles
+   * - checkpoint bank 0's gate test enable at 1
+     - 7 of 7 FAIL, each at core edge 0
+     - 11 of 11 PASS, 538,486 cycles
+   * - mutant 19
+     - not run
+     - 11 of 11 PASS, 538,486 cycles
+
+The failing lines of run ``small``::
+
+  mutant 12:  BENCH FAIL bru_tb.dut.gen_ckpt[0].u_ckpt.u_macro.u_clock_probe: macro clock edge without an access on its port (test small, core edge 0)
+  mutant 24:  BENCH FAIL bru_tb.dut.u_gate_loader.u_cell.u_idle_probe active while the block is idle (test small, core edge 30067)
+
+Core edge 0 falls in reset, where the lane gate is forced open and no bank is accessed, so the
+bank's open gate shows at once. The loader's gate held open shows only once the block is idle.
+
+Mutant 19 lets lane 0 leave reset when the pin rises, four edges before the rest of the core,
+which the bench cannot see, because its resets hold the pin low over 12 edges or more. A shorter reset leaves the lane out of reset
+altogether. ``tests/mutants/short_reset_tb.sv`` streams run ``small``, drops the core reset pin
+two edges after the third backward sweep ends and then requires exactly the expected records of
+the tiles announced after the pulse. It was built with the bench's rule, with
+``BENCH_TB=tests/mutants/short_reset_tb.sv BENCH_TOP=short_reset_tb`` on ``make bench-build``,
+and run with ``+low_edges=N``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin low over
+     - HEAD
+     - mutant 19
+   * - 1 or 2 edges
+     - PASS, 2 records after the pulse
+     - FAIL, 3 records after the pulse, 2 expected
+   * - 3 or 12 edges
+     - PASS
+     - PASS
+
+::
+
+  SHORT RESET FAIL record 0 after the pulse is 000ebbe03fd11f57..., expected 000ebbe1c12be22a...
+  SHORT RESET FAIL 3 records after the pulse, 2 expected
+
+The extra record leaves when the next tile opens the lane gate again and the Gaussian's last
+pairs, held in lane 0 since the pulse, reach the reduction. The run is not part of the bench or
+CI, because the bench is locked for this release, so only this run catches mutant 19 until the
+bench takes a short core reset. The arguments for mutants 13 and 27 of seed 9 rest on tracing
+the RTL, and the sign-off's proof replaced none of the survivors. Gate-level simulation was not
+run, and the scratch worktrees were removed afterwards.
+
 Draws with the seed 5 tests
 ---------------------------
 
