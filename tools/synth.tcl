@@ -54,7 +54,7 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_false_path -from $apb_inputs -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to $apb_outputs
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 write_netlist -flat -paths $out/$top.v
 report_cell_usage > $out/cell_usage.rpt
