@@ -153,7 +153,6 @@ foreach entry $macro_gates {
     lassign [beside_pin $iterm] gate_x gate_y
     $gate setLocation [dbu $gate_x] [dbu [expr {$gate_y - $row_height / 2}]]
     $gate setPlacementStatus PLACED
-    set_dont_touch [get_cells [$gate getName]]
     puts [format "%-44s on %s, beside %s, %.1f um from its registers" [$gate getName] [$feed getName] \
         [$best getName] [microns $best_distance]]
 }
@@ -210,6 +209,9 @@ foreach entry $macro_gates {
     }
 }
 puts "macro gates raised a level: $raised"
+foreach entry $macro_gates {
+    set_dont_touch [get_cells [[lindex $entry 0] getName]]
+}
 estimate_parasitics -placement
 
 report_clock_latency > $report_dir/cts_latency.rpt
