@@ -185,9 +185,10 @@ proc sta_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# A gate is slower than the buffer that it replaces, so a macro pin can trail its registers' leaf
-# by most of a tree level. Such a gate moves up to the net that feeds its own, where the macro pin
-# lands nearer its registers.
+# A gate is slower than the buffer that it replaces, so its macro pin can trail the registers of its
+# leaf. Such a gate moves up to the net that feeds its own. The macro is then clocked somewhat ahead
+# of those registers, which its inputs' hold and its read paths both gain from, while the paths into
+# the macro are short.
 set raised 0
 foreach entry $macro_gates {
     lassign $entry gate iterm net_name feed best
@@ -201,7 +202,7 @@ foreach entry $macro_gates {
     if {![string match BUF* [[[[driver_output $feed] getInst] getMaster] getName]]} continue
     set parent [leaf_feed $feed]
     set level [expr {[clock_arrival [sta_pin [driver_output $feed]]] - [clock_arrival [sta_pin [driver_output $parent]]]}]
-    if {$lag > $level / 2} {
+    if {$lag > 0} {
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $parent
         incr raised

@@ -79,7 +79,8 @@ if {$macro_pins != 54} {
 }
 
 # clock-gating checks at the macro gates
-set enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == $macro_gate_cell"] -filter "name == ENA"]
+set enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == $macro_gate_cell" *clock_gate.u_cell] \
+    -filter "name == ENA"]
 puts $out "macro gates [llength $enables]"
 if {[llength $enables]} {
     foreach property {slack_max slack_min} {
