@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 read_libraries
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $eco_lef $macro_lefs] {
     read_lef $lef
 }
 read_verilog $netlist

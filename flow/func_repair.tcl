@@ -9,6 +9,11 @@ set_routing_layers -signal $route_layers -clock $route_clock_layers
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
+# The earlier repairs leave a few FP32 adder paths within a few ps of the clock, where no size of
+# the regular and low threshold cells gains more. This last repair may take the super-low
+# threshold twins for them.
+unset_dont_use [get_lib_cells *_ASAP7_75t_$eco_flavour]
+
 repair_routed_timing -setup_margin $repair_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] -skip_antennas -all_gains \
     -route_args [list -output_drc $report_dir/route_drc_func.rpt]

@@ -18,7 +18,7 @@ if {$source eq "project"} {
     set sdc constraints/bru_$mode.sdc
 } else {
     read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
+    foreach lef [concat $cell_lefs $eco_lef $macro_lefs] {
         read_lef $lef
     }
     read_libraries $corner

@@ -1,7 +1,7 @@
 source flow/platform.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $eco_lef $macro_lefs] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)

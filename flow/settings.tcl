@@ -89,8 +89,9 @@ set clock_max_slew 60
 set macro_clock_pins {clk rclk wclk}
 # each macro clock pin has a gate of its own, strong enough to drive the pin as a BUFx8 did
 set macro_gate_cell ICGx5_ASAP7_75t_L
-# hold is repaired at both corners with a little in hand for the extracted wires
-set hold_margin 8
+# Hold is repaired at both corners with a little in hand for the extracted wires. In release 1.0 the
+# sign-off's worst hold came out at most 1.8 ps below the flow's own on the same wires.
+set hold_margin 5
 set corners {slow fast}
 
 # routing
@@ -106,14 +107,14 @@ set filler_masters [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$f
 # From the clock tree on, stages time both corners; earlier ones the slow corner alone.
 proc read_libraries {{corners slow}} {
     if {[llength $corners] == 1} {
-        foreach lib [concat [set ::${corners}_libs] $::macro_libs] {
+        foreach lib [concat [set ::${corners}_libs] [set ::${corners}_eco_libs] $::macro_libs] {
             read_liberty $lib
         }
         return
     }
     define_corners {*}$corners
     foreach corner $corners {
-        foreach lib [concat [set ::${corner}_libs] $::macro_libs] {
+        foreach lib [concat [set ::${corner}_libs] [set ::${corner}_eco_libs] $::macro_libs] {
             read_liberty -corner $corner $lib
         }
     }

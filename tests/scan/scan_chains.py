@@ -9,7 +9,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
-FLAVOUR = re.compile(r"_ASAP7_75t_[RL]$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*(\(.*?\))?\s*;(.*?)^\s*endmodule", re.S | re.M)
 OUTPUT = re.compile(r"\boutput\b\s*(?:wire|reg|logic)?\s*(?:\[[^\]]*\])?\s*([\w\s,]+?)\s*[;,)]", re.S)
