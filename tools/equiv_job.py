@@ -14,7 +14,7 @@ NAME_KINDS = {"wire", "memory", "module", "file", "box"}
 
 
 def platform_libraries(platform):
-    script = f"source {platform}\nputs [join [concat $slow_libs $macro_libs] \\n]\n"
+    script = f"source {platform}\nputs [join [concat $slow_libs $slow_eco_libs $macro_libs] \\n]\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"equiv: can't read the libraries from {platform}: {result.stderr.strip()}")
@@ -72,7 +72,7 @@ def main():
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--platform", required=True, help="Tcl file that sets slow_libs and macro_libs")
+    parser.add_argument("--platform", required=True, help="Tcl file that sets slow_libs, slow_eco_libs and macro_libs")
     parser.add_argument("--stages", help="folder of synthesize -stages, given as hints")
     parser.add_argument("--clock", action="append", default=[], required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE held in both designs")
