@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 4
 LAYOUT_DEF    = $(BUILD)/flow/$(VARIANT)/final.def
 
 # steps in order; the flow's checks are not run again once the flow itself has failed
-CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle xcheck signoff-function
+CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle bench-reset xcheck signoff-function
 CI_FLOW      := final
 CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv
 CI_STEPS     := $(CI_TESTS) $(CI_FLOW) $(CI_AFTER)

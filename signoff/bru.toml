@@ -222,3 +222,9 @@ name = "macro_gate_open"
 patch = "tests/faults/macro_gate_open.patch"
 command = "make bench-idle-small"
 says = "macro clock edge without an access"
+
+[[fault]]
+name = "lane_reset_follows_pin"
+patch = "tests/mutants/lane_reset_bypass_inverted.patch"
+command = "make bench-reset-1"
+says = "SHORT RESET FAIL"

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module short_reset_tb;
+module bru_short_reset_tb;
 
   localparam int WEST_DEPTH = 4096;
   localparam int EAST_DEPTH = 1024;
