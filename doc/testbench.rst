@@ -256,14 +256,14 @@ flush. The last one is caught only by a core reset shorter than any that the ben
    * - the scan-mode select inverted at the reset bypass of lane 0 in the core reset
        synchronizer (``bru_reset_sync``)
      - a core reset whose pin is low over at most two core edges, two edges after the last pair
-       of a backward sweep, with the stream going on (``tests/mutants/short_reset_tb.sv``). Lane
+       of a backward sweep, with the stream going on (short core reset test, ``make bench-reset``). Lane
        0 is then in reset only while the pin is low as well, so it never samples its reset. The
        Gaussian's last pairs wait behind the closed lane gate until the next tile starts and
        leave as an extra record ahead of that tile's records. The bench holds the pin low over
        12 edges or more, and then the mutant only releases the lane four edges early, while
        the sequencer is still in reset and offers no pair.
 
-The specification sets no shortest core reset, so the short pulse is a legal input. The run
-stands outside the bench, which is locked for this release, and is not part of CI. It passes
+The specification sets no shortest core reset, so the short pulse is a legal input. The test
+stands outside the bench, which is locked for this release, and runs in CI. It passes
 on the design with the pin low over 1, 2, 3 and 12 edges and fails with the mutant at 1 and 2
 edges.

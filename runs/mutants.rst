@@ -131,11 +131,11 @@ bank's open gate shows at once. The loader's gate held open shows only once the 
 
 Mutant 19 lets lane 0 leave reset when the pin rises, four edges before the rest of the core,
 which the bench cannot see, because its resets hold the pin low over 12 edges or more. A shorter reset leaves the lane out of reset
-altogether. ``tests/mutants/short_reset_tb.sv`` streams run ``small``, drops the core reset pin
-two edges after the third backward sweep ends and then requires exactly the expected records of
-the tiles announced after the pulse. It was built with the bench's rule, with
-``BENCH_TB=tests/mutants/short_reset_tb.sv BENCH_TOP=short_reset_tb`` on ``make bench-build``,
-and run with ``+low_edges=N``:
+altogether. The short core reset test (``tests/reset/bru_short_reset_tb.sv``, first run as
+``tests/mutants/short_reset_tb.sv``) streams run ``small``, drops the core reset pin two edges
+after the third backward sweep ends and then requires exactly the expected records of the tiles
+announced after the pulse. It was first built with the bench's rule and run with
+``+low_edges=N``:
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +156,11 @@ and run with ``+low_edges=N``:
   SHORT RESET FAIL 3 records after the pulse, 2 expected
 
 The extra record leaves when the next tile opens the lane gate again and the Gaussian's last
-pairs, held in lane 0 since the pulse, reach the reduction. The run is not part of the bench or
-CI, because the bench is locked for this release, so only this run catches mutant 19 until the
-bench takes a short core reset. The arguments for mutants 13 and 27 of seed 9 rest on tracing
+pairs, held in lane 0 since the pulse, reach the reduction. The test now runs in CI as
+``make bench-reset`` (pin low over 1, 2 and 3 edges), outside the locked bench, and the mutant's
+patch is the planted fault ``lane_reset_follows_pin``, which fails ``bench-reset-1`` with the
+lines above. The sign-off's mutant check runs the locked bench alone, so its draw still counts
+mutant 19 as a survivor. The arguments for mutants 13 and 27 of seed 9 rest on tracing
 the RTL, and the sign-off's proof replaced none of the survivors. Gate-level simulation was not
 run, and the scratch worktrees were removed afterwards.
 
