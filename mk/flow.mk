@@ -152,7 +152,11 @@ signoff-run-%:
 	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
 	    --out $(BUILD)/signoff/bru-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
 
-# the project's own checks of both routed layouts
+# the project's own checks of both routed layouts; no more hold cells than release 1.0's signed-off
+# layouts had (run release-3)
+HOLD_CELLS_base  := 6794
+HOLD_CELLS_north := 6347
+
 check-layout:
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/base/final.def --settings flow/settings.tcl --variant base --lanes $(LANES)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/north/final.def --settings flow/settings.tcl --variant north --lanes $(LANES)
@@ -160,6 +164,8 @@ check-layout:
 	$(PYTHON) scripts/check_outline.py --def $(FLOW_BUILD)/north/final.def --variant north
 	$(PYTHON) scripts/check_outline.py --compare $(FLOW_BUILD)/base/final.def $(FLOW_BUILD)/north/final.def
 	$(PYTHON) scripts/check_slvt.py $(FLOW_BUILD)/base/final.def $(FLOW_BUILD)/north/final.def
+	$(PYTHON) scripts/check_hold_cells.py --netlist $(FLOW_BUILD)/base/final.v --limit $(HOLD_CELLS_base)
+	$(PYTHON) scripts/check_hold_cells.py --netlist $(FLOW_BUILD)/north/final.v --limit $(HOLD_CELLS_north)
 
 # CI: the flow at full size through detailed routing
 flow-ci:

@@ -228,3 +228,10 @@ name = "lane_reset_follows_pin"
 patch = "tests/mutants/lane_reset_bypass_inverted.patch"
 command = "make bench-reset-1"
 says = "SHORT RESET FAIL"
+
+[[fault]]
+name = "hold_cells_over_release_1_0"
+build = "python3 tests/faults/damage_hold_cells.py build/flow/north/final.v --exceed 6347"
+command = "python3 scripts/check_hold_cells.py --netlist build/flow/north/final.v --limit 6347"
+says = "FAIL build/flow/north/final.v"
+needs = ["build/flow/north/final.v"]
