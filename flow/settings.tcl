@@ -101,7 +101,7 @@ set antenna_margin 10
 
 # fill
 # each threshold flavour fills its own gaps
-set filler_masters [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+set filler_masters [concat {*}[lmap flavour [concat $flavours $eco_flavour] { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 
 # stage databases
 # From the clock tree on, stages time both corners; earlier ones the slow corner alone.
