@@ -158,6 +158,131 @@ foreach entry $macro_gates {
 }
 detailed_placement
 
+# scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so neighbours on a chain often sit
+# on different leaves, and each such hop needs hold cells on its scan input. They are stitched
+# again over the same strips, with the flops of each leaf kept together.
+set scan_in_nets {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm Y] getNet]
+        }
+    }
+    lappend scan_in_nets $net
+}
+
+# the input that each chain's last flop drives on its way to scan_out
+set scan_out_inputs {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set input ""
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "scan_out\[$chain\] has no driver"
+        }
+        if {[string match $scan_flop_pattern [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+        set net [$input getNet]
+    }
+    lappend scan_out_inputs $input
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $leaf $inst]
+    [$inst findITerm SI] disconnect
+}
+set count [llength $flops]
+
+# flops of one leaf in a row, the leaves in order of their mean height
+proc leaf_order {entries direction} {
+    set sums [dict create]
+    foreach entry $entries {
+        lassign $entry x y leaf
+        dict set sums $leaf [expr {[dict exists $sums $leaf] ? [dict get $sums $leaf] + $y : $y}]
+        dict incr sizes $leaf
+    }
+    set keyed {}
+    foreach entry $entries {
+        set leaf [lindex $entry 2]
+        lappend keyed [concat [expr {[dict get $sums $leaf] / [dict get $sizes $leaf]}] $entry]
+    }
+    set keyed [lsort $direction -integer -index 2 $keyed]
+    set keyed [lsort $direction -index 3 $keyed]
+    set keyed [lsort $direction -real -index 0 $keyed]
+    lmap entry $keyed { lindex $entry 4 }
+}
+
+set flops [lsort -integer -index 0 $flops]
+set hops 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set first [expr {$chain * $count / $scan_chain_count}]
+    set last [expr {($chain + 1) * $count / $scan_chain_count - 1}]
+    set strip [lrange $flops $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [leaf_order [lrange $strip 0 [expr {$half - 1}]] -increasing] \
+        [leaf_order [lrange $strip $half end] -decreasing]]
+
+    # no chain may end on a synchronizer's first stage, whose output would reach scan_out
+    set end [expr {[llength $order] - 1}]
+    set swap $end
+    while {[regexp $sync_first_stage_regexp [[lindex $order $swap] getName]]} {
+        incr swap -1
+    }
+    if {$swap != $end} {
+        set moved [lindex $order $swap]
+        set order [lreplace $order $swap $swap [lindex $order $end]]
+        set order [lreplace $order $end $end $moved]
+    }
+
+    set previous [lindex $scan_in_nets $chain]
+    set previous_leaf ""
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName].scan_out"]
+            [$inst findITerm QN] connect $previous
+        }
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$leaf ne $previous_leaf} {
+            incr hops
+        }
+        set previous_leaf $leaf
+    }
+    set input [lindex $scan_out_inputs $chain]
+    $input disconnect
+    $input connect $previous
+    puts "chain $chain: [llength $order] flops, ending at [[lindex $order end] getName]"
+}
+puts "scan chains stitched again by leaf: [expr {$hops - $scan_chain_count}] hops between leaves"
+
+# buffers that drove scan inputs alone
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getBTerms] ne ""} continue
+    if {[llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+puts "buffers left without a load: $removed removed"
+
 # port budgets now count from the tree's mean arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -185,10 +310,10 @@ proc sta_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# A gate is slower than the buffer that it replaces, so its macro pin can trail the registers of its
-# leaf. Such a gate moves up to the net that feeds its own. The macro is then clocked somewhat ahead
-# of those registers, which its inputs' hold and its read paths both gain from, while the paths into
-# the macro are short.
+# A gate is slower than the buffer that it replaces, so a macro pin can trail its registers' leaf
+# by most of a tree level. Such a gate moves up to the net that feeds its own, where the macro pin
+# lands nearer its registers. Gates that trail by less stay, because the upper nets run far and a
+# gate's wire on them slows every leaf below (one such net took 130 ps where its level took 40).
 set raised 0
 foreach entry $macro_gates {
     lassign $entry gate iterm net_name feed best
@@ -202,7 +327,7 @@ foreach entry $macro_gates {
     if {![string match BUF* [[[[driver_output $feed] getInst] getMaster] getName]]} continue
     set parent [leaf_feed $feed]
     set level [expr {[clock_arrival [sta_pin [driver_output $feed]]] - [clock_arrival [sta_pin [driver_output $parent]]]}]
-    if {$lag > 0} {
+    if {$lag > $level / 2} {
         [$gate findITerm CLK] disconnect
         [$gate findITerm CLK] connect $parent
         incr raised
