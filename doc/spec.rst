@@ -229,7 +229,9 @@ Test
 
 ``scan_mode`` selects ``clk_core`` for the APB domain through ``bru_clock_mux`` and bypasses both
 reset synchronizers, so the shift mode has one clock. Eight chains are stitched by location after
-global placement, with lengths within 5% of each other. Unit and macro clock gates take
+global placement, with lengths within 5% of each other, and stitched again over the same strips
+once the clock tree stands, with the flops of each clock leaf next to each other on their chain,
+so that few scan hops cross between leaves and need hold cells. Unit and macro clock gates take
 ``scan_en`` on their test enable, so every macro is clocked while the chains shift. In the functional mode ``scan_mode`` and ``scan_en`` are 0 by case analysis, and in
 the shift mode both are 1.
 
