@@ -78,8 +78,8 @@ fill:         $(FLOW_DIR)/15_fill.odb
 route:        $(FLOW_DIR)/15_fill.odb
 final:        $(FLOW_DIR)/final.odb
 
-# macro clock arrival and the macro gates' clock-gating checks, after the tree and on the final database
-MACRO_CLOCK_STAGES := 10_clock_tree final
+# macro clock arrival and the macro gates' clock-gating checks at placement, after the tree and on the final database
+MACRO_CLOCK_STAGES := 9_placed 10_clock_tree final
 MACRO_CLOCK_REPORTS := $(foreach stage,$(MACRO_CLOCK_STAGES),$(foreach corner,slow fast,$(FLOW_DIR)/reports/macro_clocks_$(stage)_$(corner).rpt))
 
 $(FLOW_DIR)/reports/macro_clocks_%.rpt: flow/macro_clocks.tcl $(FLOW_COMMON) constraints/bru_func.sdc FORCE
