@@ -86,7 +86,7 @@ A register's arrival is taken midway between its early and late clock arrival, a
 gives the mean over the registers, the earliest early and the latest late arrival, and the skew
 (the spread of the midpoints) over the port registers, which are the registers that a functional
 port reaches through logic alone. Macros and clock gates are left out. The figures come from run
-handoff-1 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
+handoff-2 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -99,52 +99,78 @@ handoff-1 (``insertion_*.rpt`` in the read-back report), with the functional con
      - north skew
    * - ``clk_core``, all 19,769
      - SS
-     - 351.2 / 319.2 / 454.5 ps
+     - 360.9 / 325.5 / 463.0 ps
      -
-     - 341.3 / 305.4 / 407.0 ps
+     - 362.4 / 325.0 / 448.4 ps
      -
    * - ``clk_core``, 603 port registers
      - SS
-     - 350.0 / 320.1 / 386.9 ps
-     - 16.9 ps
-     - 335.8 / 308.0 / 365.2 ps
-     - 11.5 ps
+     - 361.1 / 325.5 / 408.2 ps
+     - 34.1 ps
+     - 361.4 / 333.2 / 396.4 ps
+     - 14.0 ps
    * - ``clk_core``, all 19,769
      - FF
-     - 213.0 / 192.0 / 275.2 ps
+     - 222.4 / 194.4 / 279.7 ps
      -
-     - 203.1 / 177.8 / 252.2 ps
+     - 218.7 / 190.7 / 268.3 ps
      -
    * - ``clk_core``, 603 port registers
      - FF
-     - 214.6 / 193.3 / 238.3 ps
+     - 224.8 / 197.8 / 247.6 ps
+     - 22.3 ps
+     - 221.6 / 195.4 / 244.7 ps
+     - 21.9 ps
+   * - ``clk_apb``, all 56
+     - SS
+     - 268.8 / 232.3 / 290.4 ps
+     -
+     - 268.4 / 236.8 / 291.5 ps
+     -
+   * - ``clk_apb``, 42 port registers
+     - SS
+     - 270.1 / 232.7 / 290.4 ps
+     - 20.8 ps
+     - 268.8 / 237.4 / 291.5 ps
      - 17.2 ps
-     - 204.1 / 187.8 / 221.9 ps
-     - 6.0 ps
-   * - ``clk_apb``, all 56
-     - SS
-     - 256.8 / 233.4 / 276.9 ps
-     -
-     - 256.9 / 234.0 / 276.7 ps
-     -
-   * - ``clk_apb``, 42 port registers
-     - SS
-     - 257.6 / 233.4 / 276.9 ps
-     - 7.8 ps
-     - 257.5 / 234.0 / 276.7 ps
-     - 6.7 ps
    * - ``clk_apb``, all 56
      - FF
-     - 166.8 / 150.0 / 179.9 ps
+     - 174.3 / 147.4 / 188.4 ps
      -
-     - 162.8 / 148.3 / 175.2 ps
+     - 171.7 / 149.1 / 186.6 ps
      -
    * - ``clk_apb``, 42 port registers
      - FF
-     - 167.8 / 150.0 / 179.9 ps
-     - 8.6 ps
-     - 163.5 / 148.3 / 175.2 ps
-     - 5.5 ps
+     - 175.7 / 147.6 / 188.4 ps
+     - 18.6 ps
+     - 172.3 / 149.7 / 186.6 ps
+     - 15.1 ps
+
+Each of the 54 macro clock pins is driven by a clock gate of its own (``ICGx5`` LVT) placed beside
+it, which passes an edge only in a cycle in which that port of the macro is accessed. While the
+block is idle no macro clock pin toggles, and the unit gates in front of the lanes, the reduction
+and the loader are closed too (idle test, ``make bench-idle``). The macro pins arrive a little
+after the register mean, as release 1.0's buffered pins did (run layout-17, ``macro_clocks``
+reports on the final databases, arrival minus the register mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - base low / mean / high
+     - north low / mean / high
+     - release 1.0 base
+     - release 1.0 north
+   * - SS
+     - 15.4 / 32.7 / 71.2 ps
+     - 0.6 / 28.1 / 56.8 ps
+     - 10.6 / 30.7 / 76.5 ps
+     - 6.2 / 23.3 / 40.5 ps
+   * - FF
+     - 4.6 / 17.2 / 38.6 ps
+     - -3.5 / 17.5 / 31.4 ps
+     - 5.8 / 19.3 / 46.1 ps
+     - 0.9 / 16.8 / 33.3 ps
 
 In functional mode ``clk_core`` does not reach the 56 APB-domain registers, which it clocks only
 through the test clock mux, and the report lists them. The chip balances its own tree to the mean

@@ -19,3 +19,17 @@ release-2,base,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+1
 release-2,north,frozen RTL (a2ecbc0) rebuilt from a clean clone of a89f359,GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),55171,65.2,whole sign-off: SIGNOFF PASS (record written),signoff_release_2.rst
 release-3,base,frozen RTL (a2ecbc0) rebuilt from a clean clone of the release commit 504df1a,GDS,+12.4 (func SS),0,+10.4 (FF),0,0 (sign-off deck; router 0),55335,59.5,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_3.rst
 release-3,north,frozen RTL (a2ecbc0) rebuilt from a clean clone of the release commit 504df1a,GDS,+10.7 (func SS),0,+12.5,0,0 (sign-off deck; router 0),55171,65.2,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_3.rst
+layout-11,base,macro clock gates (b223fb7) at medium synthesis effort (75867 cells),GDS,-11.2,-17.4,+13.1,not kept,0,55644,59.4,layout tool after extraction,macro_gating.rst
+layout-11,north,macro clock gates (b223fb7) at medium synthesis effort (75867 cells),GDS,-5.8,-15.7,+12.9,not kept,0,55790,65.5,layout tool after extraction,macro_gating.rst
+layout-12,base,same netlist; functional repair after the shift repair (ceb96b4),GDS,-3.6,-6.2,+13.1,not kept,0,not kept,not kept,layout tool after extraction,macro_gating.rst
+layout-12,north,same netlist; functional repair after the shift repair (ceb96b4),GDS,-4.5,-15.0,+12.9,not kept,0,not kept,not kept,layout tool after extraction,macro_gating.rst
+layout-13,base,high synthesis effort (73fffde; 75059 cells),GDS,-2.2,-8.2,+12.5,not kept,0,not kept,58.9,layout tool after extraction,macro_gating.rst
+layout-13,north,high synthesis effort (73fffde; 75059 cells),GDS,+0.8,0,+12.9,not kept,0,not kept,64.7,layout tool after extraction,macro_gating.rst
+layout-14,base,every trailing macro gate a level up,GDS,-3.2,-7.1,+12.1,not kept,0,not kept,not kept,layout tool after extraction,macro_gating.rst
+layout-14,north,every trailing macro gate a level up,GDS,+3.9,0,+13.1,not kept,0,not kept,not kept,layout tool after extraction,macro_gating.rst
+layout-16,base,hold margin 5 ps; super-low threshold cells in the last repair (dae4447),GDS,+0.7,0,+10.7,not kept,0,not kept,58.9,layout tool after extraction,macro_gating.rst
+layout-16,north,hold margin 5 ps; super-low threshold cells in the last repair (dae4447),GDS,+1.1,0,+10.4,not kept,0,not kept,65.0,layout tool after extraction,macro_gating.rst
+trial-a,north,layout-16 with gates up a level only past half a level (scratch tree),GDS,+5.1,0,+10.5,not kept,0,55018,65.0,layout tool after extraction,macro_gating.rst
+trial-b,north,trial-a with the tree's skew bound 20 ps instead of 30 (scratch tree),GDS,+5.1,0,+10.5,not kept,0,55018,65.0,layout tool after extraction; same database as trial-a,macro_gating.rst
+layout-17,base,scan chains stitched again by clock leaf; gates up a level only past half a level (da73ba2),GDS,+2.2,0,+12.6,2 tracks on 2 edges,0,54877,58.6,layout tool after extraction,macro_gating.rst
+layout-17,north,scan chains stitched again by clock leaf; gates up a level only past half a level (da73ba2),GDS,+7.2,0,+11.2,24 tracks on 24 edges,0,54909,64.5,layout tool after extraction,macro_gating.rst
