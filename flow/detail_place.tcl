@@ -7,10 +7,12 @@ file mkdir $report_dir
 estimate_parasitics -placement
 
 # scan_en is constant in both modes, which would leave its port and net unbuffered; it is freed
-# while the ports are buffered and the design rules repaired, so that it gets its buffer tree
+# while the ports are buffered and the design rules repaired, so that it gets its buffer tree.
+# Later repairs pass over a port net under case analysis, so the tree is built here with a tenth
+# of the slew limit in hand for the routed wires (north's ended 1.2% over the limit without).
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-repair_design
+repair_design -slew_margin $scan_enable_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_max_passes

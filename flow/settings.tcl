@@ -77,6 +77,8 @@ set sync_first_stage_regexp {(^|\.)meta(\$|$)}
 
 # repair
 set repair_setup_margin 0.0
+# percent of the slew limit kept in hand when the scan enable tree is built
+set scan_enable_slew_margin 10
 set repair_max_passes 10
 
 # clock tree
