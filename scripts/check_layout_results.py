@@ -14,6 +14,7 @@ A figure that can't be read fails, and so does an own row that covers nothing.
     layout-macro-placement        a macro unplaced, turned, outside the core or overlapping an instance
     layout-supply-pins            a supply net not in one piece, or supply pins left off their net
     layout-unmatched-constraints  a constraint that names an object the design doesn't have
+    layout-electrical             pins over a slew, capacitance or fanout limit in the final report
 """
 
 import argparse
@@ -28,7 +29,7 @@ import numpy
 
 OWN_KEYS = ("layout-setup-slack", "layout-hold-slack", "layout-shift-hold-slack", "layout-router-drc",
             "layout-unrouted-nets", "layout-route-overflow", "layout-macro-placement", "layout-supply-pins",
-            "layout-unmatched-constraints")
+            "layout-unmatched-constraints", "layout-electrical")
 CORNERS = {"slow": "SS", "fast": "FF"}
 SUPPLY_NETS = ("VDD", "VSS")
 Finding = namedtuple("Finding", "own check item text")
@@ -148,6 +149,30 @@ def check_timing(reports, report, findings):
                   report, findings)
     check_corners(reports, "hold", "shift", "layout-shift-hold-slack", "shift_hold_ends", "shift_hold.rpt",
                   "min", report, findings)
+
+
+# design rules
+def check_electrical(reports, report, findings):
+    path = os.path.join(reports, "final_checks.rpt")
+    counts = {}
+    section = None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        text = line.strip()
+        if text in ("max slew", "max capacitance", "max fanout"):
+            section = text.split()[1]
+            counts.setdefault(section, 0)
+        elif not text or set(text) == {"-"} or text.startswith("Pin "):
+            continue
+        elif section and re.fullmatch(r"\S+ +-?\d+\.\d+ +-?\d+\.\d+ +-?\d+\.\d+ \(VIOLATED\)", text):
+            counts[section] += 1
+        else:
+            raise Unreadable(f"{path}:{number} can't be read: {line!r}")
+    for section in ("slew", "capacitance", "fanout"):
+        count = counts.get(section, 0)
+        report(f"pins over their {section} limit", str(count), path)
+        if count:
+            findings.append(Finding("layout-electrical", "electrical", f"{section}/*",
+                                    f"{count} pins over their {section} limit in {path}"))
 
 
 # router
@@ -389,6 +414,7 @@ def main():
     errors = []
     checks = (
         lambda: check_timing(reports, report, findings),
+        lambda: check_electrical(reports, report, findings),
         lambda: check_router(options.flow_dir, reports, report, findings),
         lambda: check_overflow(options.flow_dir, reports, report, findings),
         lambda: check_power_grid(options.flow_dir, report, findings),

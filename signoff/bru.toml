@@ -235,3 +235,10 @@ build = "python3 tests/faults/damage_hold_cells.py build/flow/north/final.v --ex
 command = "python3 scripts/check_hold_cells.py --netlist build/flow/north/final.v --limit 6347"
 says = "FAIL build/flow/north/final.v"
 needs = ["build/flow/north/final.v"]
+
+[[fault]]
+name = "layout_results_unlisted_slew"
+build = "python3 tests/faults/damage_report.py slew build/flow/base/reports/final_checks.rpt"
+command = "python3 scripts/check_layout_results.py --flow-dir build/flow/base --name bru --variant base --pending signoff/pending"
+says = "(no pending row: layout-electrical"
+needs = ["build/flow/base/final.def"]

@@ -41,6 +41,14 @@ def garble(path, line):
     print(f"damage_report: {line!r} appended to {path}")
 
 
+def slew(path):
+    # one pin over its slew limit, as the design-rule report lists it
+    with open(path, "a") as report:
+        report.write("max slew\n\nPin                                        Limit        Slew       Slack\n"
+                     + "-" * 72 + "\nload_slew1/A                            0.320000    0.323700   -0.003700 (VIOLATED)\n\n")
+    print(f"damage_report: a slew violation appended to {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -51,10 +59,14 @@ def main():
     garbled = commands.add_parser("garble")
     garbled.add_argument("path")
     garbled.add_argument("--line", default="u_lane.stage_7/D (SDFHx1_ASAP7_75t_R)  41.20  n/a  (MET)")
+    slewed = commands.add_parser("slew")
+    slewed.add_argument("path")
     options = parser.parse_args()
 
     if options.command == "negative-hold":
         negative_hold(options.ends, options.summary, options.slack)
+    elif options.command == "slew":
+        slew(options.path)
     else:
         garble(options.path, options.line)
 
