@@ -52,12 +52,13 @@ hand-off netlist, the SPEF of the corner and the constraints. A warning while th
 read fails the check, and so does any port whose setup or hold slack differs by more than 1 ps
 from the project's own session on the final database. The abstract and both timing views are
 linked as one instance in an empty top, and their pins must equal the netlist's ports. In run
-handoff-1 (commit c5d86f0), and again in release-3 (commit 504df1a), every port slack of both
-modes at both corners equalled the project's to 0.001 ps on both floorplans, and the abstract,
-timing views and netlist agreed on all 682 signal pins (``runs/handoff_1.rst``). The SPEF leaves 694 drivers (base) and 674 (north)
-unannotated, which are the unused data outputs of the remaining-color macros and drive no net.
+handoff-3 (layout-18, commit a486a7d), as in handoff-1 and release-3 before, every port slack
+of both modes at both corners equalled the project's to 0.001 ps on both floorplans, and the
+abstract, timing views and netlist agreed on all 682 signal pins (``runs/handoff_1.rst``). The
+SPEF leaves 332 drivers (base) and 504 (north) unannotated, which drive no net, such as the unused
+data outputs of the remaining-color macros.
 
-.. list-table:: Mean clock arrival behind the port budgets (run handoff-1)
+.. list-table:: Mean clock arrival behind the port budgets (run handoff-3)
    :header-rows: 1
 
    * - clock
@@ -66,15 +67,15 @@ unannotated, which are the unused data outputs of the remaining-color macros and
      - north SS
      - north FF
    * - ``clk_core``
-     - 351.2 ps
-     - 213.0 ps
-     - 341.3 ps
-     - 203.1 ps
+     - 376.6 ps
+     - 228.3 ps
+     - 348.0 ps
+     - 210.6 ps
    * - ``clk_apb``
-     - 256.8 ps
-     - 166.8 ps
-     - 256.9 ps
-     - 162.8 ps
+     - 291.4 ps
+     - 183.6 ps
+     - 262.3 ps
+     - 167.4 ps
 
 A tool that times the block from its netlist may use the budgets plus these arrivals as plain
 input and output delays against the ideal clock, at the matching corner.
@@ -86,7 +87,7 @@ A register's arrival is taken midway between its early and late clock arrival, a
 gives the mean over the registers, the earliest early and the latest late arrival, and the skew
 (the spread of the midpoints) over the port registers, which are the registers that a functional
 port reaches through logic alone. Macros and clock gates are left out. The figures come from run
-handoff-2 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
+handoff-3 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -99,59 +100,59 @@ handoff-2 (``insertion_*.rpt`` in the read-back report), with the functional con
      - north skew
    * - ``clk_core``, all 19,769
      - SS
-     - 360.9 / 325.5 / 463.0 ps
+     - 376.6 / 336.9 / 479.4 ps
      -
-     - 362.4 / 325.0 / 448.4 ps
+     - 348.0 / 312.6 / 418.5 ps
      -
    * - ``clk_core``, 603 port registers
      - SS
-     - 361.1 / 325.5 / 408.2 ps
-     - 34.1 ps
-     - 361.4 / 333.2 / 396.4 ps
-     - 14.0 ps
+     - 377.1 / 341.9 / 428.6 ps
+     - 35.1 ps
+     - 346.0 / 317.9 / 382.9 ps
+     - 18.5 ps
    * - ``clk_core``, all 19,769
      - FF
-     - 222.4 / 194.4 / 279.7 ps
+     - 228.3 / 201.5 / 287.5 ps
      -
-     - 218.7 / 190.7 / 268.3 ps
+     - 210.6 / 190.2 / 259.2 ps
      -
    * - ``clk_core``, 603 port registers
      - FF
-     - 224.8 / 197.8 / 247.6 ps
-     - 22.3 ps
-     - 221.6 / 195.4 / 244.7 ps
-     - 21.9 ps
+     - 230.9 / 201.9 / 259.6 ps
+     - 29.1 ps
+     - 213.2 / 192.9 / 238.6 ps
+     - 16.8 ps
    * - ``clk_apb``, all 56
      - SS
-     - 268.8 / 232.3 / 290.4 ps
+     - 291.4 / 259.3 / 314.8 ps
      -
-     - 268.4 / 236.8 / 291.5 ps
+     - 262.3 / 226.1 / 287.2 ps
      -
    * - ``clk_apb``, 42 port registers
      - SS
-     - 270.1 / 232.7 / 290.4 ps
-     - 20.8 ps
-     - 268.8 / 237.4 / 291.5 ps
-     - 17.2 ps
+     - 293.1 / 264.7 / 314.8 ps
+     - 11.4 ps
+     - 263.2 / 226.2 / 287.2 ps
+     - 24.9 ps
    * - ``clk_apb``, all 56
      - FF
-     - 174.3 / 147.4 / 188.4 ps
+     - 183.6 / 162.0 / 197.8 ps
      -
-     - 171.7 / 149.1 / 186.6 ps
+     - 167.4 / 141.0 / 182.7 ps
      -
    * - ``clk_apb``, 42 port registers
      - FF
-     - 175.7 / 147.6 / 188.4 ps
-     - 18.6 ps
-     - 172.3 / 149.7 / 186.6 ps
-     - 15.1 ps
+     - 184.8 / 164.7 / 197.8 ps
+     - 10.4 ps
+     - 168.4 / 141.1 / 182.7 ps
+     - 20.4 ps
 
 Each of the 54 macro clock pins is driven by a clock gate of its own (``ICGx5`` LVT) placed beside
 it, which passes an edge only in a cycle in which that port of the macro is accessed. While the
 block is idle no macro clock pin toggles, and the unit gates in front of the lanes, the reduction
 and the loader are closed too (idle test, ``make bench-idle``). The macro pins arrive a little
-after the register mean, as release 1.0's buffered pins did (run layout-17, ``macro_clocks``
-reports on the final databases, arrival minus the register mean):
+after the register mean, as release 1.0's buffered pins did (run layout-18, ``make macro-clocks``
+on the final databases, arrival minus the register mean):
 
 .. list-table::
    :header-rows: 1
@@ -162,13 +163,13 @@ reports on the final databases, arrival minus the register mean):
      - release 1.0 base
      - release 1.0 north
    * - SS
-     - 15.4 / 32.7 / 71.2 ps
-     - 0.6 / 28.1 / 56.8 ps
+     - 4.1 / 35.6 / 71.8 ps
+     - 11.5 / 25.0 / 43.9 ps
      - 10.6 / 30.7 / 76.5 ps
      - 6.2 / 23.3 / 40.5 ps
    * - FF
-     - 4.6 / 17.2 / 38.6 ps
-     - -3.5 / 17.5 / 31.4 ps
+     - 1.5 / 23.0 / 40.8 ps
+     - 6.1 / 16.1 / 31.6 ps
      - 5.8 / 19.3 / 46.1 ps
      - 0.9 / 16.8 / 33.3 ps
 
@@ -274,8 +275,9 @@ inverted, so the data is inverted at every stage. The table gives each chain's p
 end to end.
 
 ``make scan-shift`` traces each chain in the routed netlist, giving its length and inversion, and
-shifts a pattern of 2,600 bits through all eight in simulation. Both floorplans gave the same
-chains (runs scan-shift-base-1 and scan-shift-north-1, commit c5d86f0).
+shifts a pattern of 2,600 bits through all eight in simulation. The chains are stitched again by
+clock leaf once the tree stands, so their flops differ between the floorplans, while lengths and
+polarities are the same (runs scan-shift-base-2 and scan-shift-north-2, layout-18).
 
 .. list-table::
    :header-rows: 1
@@ -314,15 +316,15 @@ the base's through that netlist, since no proof compares the two final netlists 
      - complete
    * - synthesized netlist against the RTL
      - ``make equiv-synth`` (functional mode, ``scan_en`` at 0)
-     - yes, no open compare point (run equiv-synth-1)
+     - yes, no open compare point (run equiv-synth-2)
    * - each final netlist against the synthesized one
      - sign-off check ``equiv``, in which an undecided point fails
      - yes (run release-3)
    * - each final netlist against the RTL
      - sign-off check ``rtl``, and ``make equiv VARIANT=base`` or ``north``
-     - the sign-off check rests 901 of its 64,728 compare points on random cycles (release-3).
-       The own proof is complete, with no open compare point (runs equiv-base-1 and
-       equiv-north-1).
+     - the sign-off check rests some 900 of its 64,782 compare points on random cycles. The own
+       proof is complete, with no open compare point (runs equiv-base-2 and equiv-north-2,
+       layout-18).
 
 The scan chains are compared in functional mode, with ``scan_en`` held at 0 and ``scan_out``
 left out, and shift mode is tested by ``make scan-shift``.

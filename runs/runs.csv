@@ -33,3 +33,5 @@ trial-a,north,layout-16 with gates up a level only past half a level (scratch tr
 trial-b,north,trial-a with the tree's skew bound 20 ps instead of 30 (scratch tree),GDS,+5.1,0,+10.5,not kept,0,55018,65.0,layout tool after extraction; same database as trial-a,macro_gating.rst
 layout-17,base,scan chains stitched again by clock leaf; gates up a level only past half a level (da73ba2),GDS,+2.2,0,+12.6,2 tracks on 2 edges,0,54877,58.6,layout tool after extraction,macro_gating.rst
 layout-17,north,scan chains stitched again by clock leaf; gates up a level only past half a level (da73ba2),GDS,+7.2,0,+11.2,24 tracks on 24 edges,0,54909,64.5,layout tool after extraction,macro_gating.rst
+layout-18,base,scan enable tree built with 10% slew margin (the release's layout inputs),GDS,+0.7,0,+12.0,1 track on 1 edge,0,54902,58.6,layout tool after extraction,macro_gating.rst
+layout-18,north,scan enable tree built with 10% slew margin (the release's layout inputs),GDS,+5.7,0,+9.7,3 tracks on 3 edges,0,54771,64.3,layout tool after extraction,macro_gating.rst
