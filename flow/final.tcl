@@ -26,6 +26,9 @@ foreach corner $corners {
 }
 report_clock_latency > $report_dir/final_latency.rpt
 report_clock_skew >> $report_dir/final_latency.rpt
+# limits with scan_en freed, as sign-off judges them: slews stop at a constant
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_checks.rpt
+set_case_analysis 0 [get_ports scan_en]
 report_design_area > $report_dir/final_area.rpt
 report_cell_usage > $report_dir/final_cells.rpt

@@ -18,6 +18,18 @@ repair_routed_timing -setup_margin $repair_setup_margin -hold_margin $hold_margi
     -extract_args [list -ext_model_file $extraction_rules] -skip_antennas -all_gains \
     -route_args [list -output_drc $report_dir/route_drc_func.rpt]
 
+# scan_en is held by case analysis in both modes, and slews stop at a constant, so no repair so far
+# has seen its routed tree; sign-off judges its slew all the same, and on layout-18 the slew grew
+# along the tree's chains of buffers to 4% (base) and 8% (north) over the limit at the SE pins. With
+# the port freed (it has no input delay, so no path starts there) the limits of the tree are
+# repaired on the extracted wires, with 5% of the limit in hand for the sign-off's own extraction.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -skip_hold -skip_antennas -rounds 1 \
+    -design_args [list -slew_margin 5] \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $report_dir/route_drc_scan_enable.rpt]
+set_case_analysis 0 [get_ports scan_en]
+
 set antennas [check_antennas -report_file $report_dir/antennas_func.rpt]
 if {$antennas} {
     error "$antennas antenna violations after the functional repair"
