@@ -3,7 +3,8 @@ CONTROL_LANES := 1 2 4
 CONTROL_SEED  ?= 1
 CONTROL_DIR   := tests/unit/control
 
-CONTROL_SEQUENCER_RTL := rtl/bru_sequencer.sv rtl/bru_sram_1rw_256x64.sv models/fakeram_256x64.sv
+CONTROL_SEQUENCER_RTL := rtl/bru_sequencer.sv rtl/bru_sram_1rw_256x64.sv rtl/bru_macro_clock_gate.sv models/fakeram_256x64.sv \
+                         $(KIT_CELL_MODELS)
 CONTROL_LOADER_RTL    := rtl/bru_loader.sv
 CONTROL_REGS_RTL      := rtl/bru_sync.sv rtl/bru_regs.sv
 

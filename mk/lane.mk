@@ -5,7 +5,9 @@ LANE_RTL   := rtl/bru_pkg.sv rtl/bru_fp32_add.sv rtl/bru_fp32_mul.sv rtl/bru_tf3
               rtl/bru_gauss_exp.sv rtl/bru_lane_delay.sv rtl/bru_lane_read.sv rtl/bru_lane_geometry.sv \
               rtl/bru_lane_forward.sv rtl/bru_lane_backward.sv rtl/bru_lane.sv \
               rtl/bru_sram_1rw_256x64.sv rtl/bru_sram_1rw_256x128.sv rtl/bru_sram_2p_128x64.sv rtl/bru_sram_2p_64x64.sv \
-              models/fakeram_256x64.sv models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+              rtl/bru_macro_clock_gate.sv \
+              models/fakeram_256x64.sv models/fakeram_256x128.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv \
+              $(KIT_CELL_MODELS)
 LANE_TB    := tests/unit/lane/lane_tb.sv
 LANE_RUNS  := $(addprefix lane-test-lanes,$(LANE_LANES))
 LANE_LONG  := $(addprefix lane-test-long-lanes,$(LANE_LANES))
