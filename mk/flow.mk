@@ -140,13 +140,16 @@ signoff:
 	@mkdir -p $(BUILD) && git rev-parse HEAD > $(BUILD)/signoff-commit.txt
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/north
 	$(MAKE) LANES=$(LANES) synth
-	$(MAKE) LANES=$(LANES) VARIANT=base layout
-	$(MAKE) LANES=$(LANES) VARIANT=north layout
-	$(MAKE) LANES=$(LANES) VARIANT=base handoff
-	$(MAKE) LANES=$(LANES) VARIANT=north handoff
+	$(MAKE) -j 2 LANES=$(LANES) signoff-build-base signoff-build-north
 	$(MAKE) -j 2 LANES=$(LANES) signoff-run-base signoff-run-north
 	$(MAKE) LANES=$(LANES) check-layout
 	@echo "make signoff: both floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
+
+# one floorplan's layout and then its hand-off views; the two floorplans side by side
+signoff-build-%:
+	$(MAKE) LANES=$(LANES) VARIANT=$* layout > $(BUILD)/layout-$*.log 2>&1 || { tail -30 $(BUILD)/layout-$*.log; exit 1; }
+	$(MAKE) LANES=$(LANES) VARIANT=$* handoff > $(BUILD)/handoff-$*.log 2>&1 || { tail -30 $(BUILD)/handoff-$*.log; exit 1; }
+	@tail -3 $(BUILD)/handoff-$*.log
 
 signoff-run-%:
 	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
