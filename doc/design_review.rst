@@ -149,9 +149,9 @@ macro's own port and is 0 in reset.
      - high
      - a macro gate wrapper on the kit's ``ICGx5`` (LVT), placed beside the pin and hung on the
        net that feeds the nearest registers' leaf, where the macro buffer hung
-     - sign-off ``clocks`` and ``electrical`` on both floorplans; macro clock arrival against the
-       register mean at SS and FF and the hold-buffer count before and after, in the run record
-       of the macro clock gating layouts
+     - sign-off ``clocks`` and ``electrical`` on both floorplans (run signoff-full-3); macro
+       clock arrival against the register mean at SS and FF and the hold-cell count against
+       release-3 (layout-19, ``runs/macro_gating.rst``)
    * - G2
      - a macro gate with its enable or test pin stuck at 1 clocks the macro as release 1.0 did,
        and the macro's own enables still qualify every access, so the locked bench cannot catch
@@ -159,8 +159,9 @@ macro's own port and is 0 in reset.
      - medium
      - the bench stays locked; mutants drawn on the changed RTL before the layout work; a gate
        held open is caught by the idle test, and a survivor gets a written argument
-     - sign-off ``mutants`` on the changed RTL with the default seed and seed 9 (record of the
-       mutant draws); idle test with the planted fault ``macro_gate_open``
+     - sign-off ``mutants`` on the changed RTL with the default seed and seed 9 (both draws
+       in ``runs/mutants.rst``); idle test (``make bench-idle``, in CI) with the planted fault
+       ``macro_gate_open`` (run signoff-full-3)
    * - G3
      - the plan counted six of 54 pins per cycle, where one lane's backward pair clocks five,
        and the workload averages 3.3; 5.9 mW of the macros' 167.3 mW is leakage, which gating
@@ -168,4 +169,5 @@ macro's own port and is 0 in reset.
      - low
      - access count and estimate corrected (about 16 mW left in the macros' own tables, about
        197 mW in all), target 220 mW
-     - sign-off ``power`` on both floorplans, with the split by macro type
+     - sign-off ``power`` on both floorplans (run signoff-full-3), with the split by macro type
+       against release-3 (``runs/macro_gating.rst``)

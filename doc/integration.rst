@@ -52,13 +52,13 @@ hand-off netlist, the SPEF of the corner and the constraints. A warning while th
 read fails the check, and so does any port whose setup or hold slack differs by more than 1 ps
 from the project's own session on the final database. The abstract and both timing views are
 linked as one instance in an empty top, and their pins must equal the netlist's ports. In run
-handoff-3 (layout-18, commit a486a7d), as in handoff-1 and release-3 before, every port slack
+handoff-4 (layout-19, commit eef2c42), as in handoff-1, release-3 and handoff-3 before, every port slack
 of both modes at both corners equalled the project's to 0.001 ps on both floorplans, and the
 abstract, timing views and netlist agreed on all 682 signal pins (``runs/handoff_1.rst``). The
 SPEF leaves 332 drivers (base) and 504 (north) unannotated, which drive no net, such as the unused
 data outputs of the remaining-color macros.
 
-.. list-table:: Mean clock arrival behind the port budgets (run handoff-3)
+.. list-table:: Mean clock arrival behind the port budgets (run handoff-4)
    :header-rows: 1
 
    * - clock
@@ -87,7 +87,7 @@ A register's arrival is taken midway between its early and late clock arrival, a
 gives the mean over the registers, the earliest early and the latest late arrival, and the skew
 (the spread of the midpoints) over the port registers, which are the registers that a functional
 port reaches through logic alone. Macros and clock gates are left out. The figures come from run
-handoff-3 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
+handoff-4 (``insertion_*.rpt`` in the read-back report), with the functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Each of the 54 macro clock pins is driven by a clock gate of its own (``ICGx5`` 
 it, which passes an edge only in a cycle in which that port of the macro is accessed. While the
 block is idle no macro clock pin toggles, and the unit gates in front of the lanes, the reduction
 and the loader are closed too (idle test, ``make bench-idle``). The macro pins arrive a little
-after the register mean, as release 1.0's buffered pins did (run layout-18, ``make macro-clocks``
+after the register mean, as release 1.0's buffered pins did (run layout-19, ``make macro-clocks``
 on the final databases, arrival minus the register mean):
 
 .. list-table::
@@ -226,43 +226,120 @@ Power
 -----
 
 The power of the sustained workload (bench run ``workload``, 0.9 ns, SS corner, activity from a
-simulation without cell delays) is 348.2 mW on the base floorplan and 347.7 mW on the north one
-(run release-3). Of the base figure, the standard cells take 49.9 mW (31.5 mW internal, 18.0 mW
-switching, 0.5 mW leakage), of which the clock network takes 8.9 mW. On north the cells take
-49.4 mW, with 8.7 mW in the clock network. The 46 macros take 298.3 mW on both: 167.3 mW from
-their Liberty power tables at the workload's activity, and 131 mW that the specification's macro
-powers add on top (4 mW per 256x128 macro, 2.5 mW per 256x64 macro and 1.5 mW per two-port
-macro). The split by macro comes from run power-base-1 (the sign-off power check on the base
-layout alone), which gave the same total. The macro figures stand on typical views only, so all
-three are estimates.
+simulation without cell delays) is 195.3 mW on the base floorplan and 194.5 mW on the
+north one (run signoff-full-3), against 348.2 mW and 347.7 mW in release 1.0 (run release-3).
+Each macro clock pin now toggles only in a cycle in which its port is accessed, and the macros'
+clock-pin energy, which the kit's typical views charge at every edge whatever the enables do,
+falls with it. The split comes from ``scripts/power_split.py`` on the sign-off's per-instance
+power table; the release 1.0 column from the same script on release 1.0's layouts rebuilt from
+commit 504df1a (``runs/macro_gating.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - base, workload at SS
-   * - standard cells
-     - 49.9 mW
-   * - 256x64 macros (22)
-     - 68.5 mW from Liberty, plus 55 mW
-   * - 256x128 macros (16)
-     - 49.9 mW from Liberty, plus 64 mW
-   * - two-port macros (8)
-     - 48.8 mW from Liberty, plus 12 mW
-   * - total
+   * - part, workload at SS
+     - base 1.1
+     - north 1.1
+     - base 1.0
+     - north 1.0
+   * - workload power at SS
+     - 195.3 mW
+     - 194.5 mW
      - 348.2 mW
+     - 347.7 mW
+   * - standard cells
+     - 48.1 mW
+     - 47.4 mW
+     - 49.9 mW
+     - 49.4 mW
+   * - clock network
+     - 8.5 mW
+     - 8.1 mW
+     - 8.9 mW
+     - 8.7 mW
+   * - of it, the 54 macro clock gates (1.1) or buffers (1.0)
+     - 0.1 mW
+     - 0.1 mW
+     - 0.8 mW
+     - 0.8 mW
+   * - macros
+     - 147.1 mW
+     - 147.1 mW
+     - 298.3 mW
+     - 298.3 mW
+   * - Liberty tables, all
+     - 16.1 mW
+     - 16.1 mW
+     - 167.3 mW
+     - 167.3 mW
+   * - 256x128 (16 macros)
+     - 7.2 mW
+     - 7.2 mW
+     - 49.9 mW
+     - 49.9 mW
+   * - 256x64 (22 macros)
+     - 4.9 mW
+     - 4.9 mW
+     - 68.5 mW
+     - 68.5 mW
+   * - two-port 128x64 (4 macros)
+     - 1.6 mW
+     - 1.5 mW
+     - 24.5 mW
+     - 24.4 mW
+   * - two-port 64x64 (4 macros)
+     - 2.5 mW
+     - 2.5 mW
+     - 24.4 mW
+     - 24.4 mW
+   * - fixed macro power
+     - 131.0 mW
+     - 131.0 mW
+     - 131.0 mW
+     - 131.0 mW
+   * - leakage, cells and macros
+     - 6.4 mW
+     - 6.4 mW
+     - 6.4 mW
+     - 6.4 mW
+
+The fixed macro power is what the specification adds to the macros' own Liberty tables (4 mW per
+256x128 macro, 2.5 mW per 256x64 macro and 1.5 mW per two-port macro); it does not depend on the
+activity, so the gating leaves it as it was. The macro figures stand on typical views only, so
+all of them are estimates, and a compiled memory whose clock energy follows its enables would
+save a different amount.
 
 The supply pins ``VDD`` and ``VSS`` are pieces of the M9 supply straps (2 um wide, 6 um pitch
 for each pair) under 16 x 16 um bump footprints. Each rail's footprints are 50 um apart in both
 directions, and the two rails share the rows and alternate along them at 25 um, out to the core's
 edges. The IR analysis feeds each rail at these pins, and the chip must connect every one of
-them. With the workload's power it gives a worst static drop of 2.13% of 0.63 V (13.4 mV) on
-the base floorplan and 2.19% (13.8 mV) on the north one (run release-3). The specification
-allows 3% (18.9 mV) for the block alone. The drops of the chip's grid and the block's add. If
-the chip's own drop to the footprints stays within what the block leaves of the 3% (0.87%, or
-5.5 mV, on base and 0.81%, or 5.1 mV, on north), the sum stays within it. A chip that needs more
-must allow for the block's measured figure in its own budget, or feed the block at a finer
-pitch, which lowers the block's drop.
+them. With the workload's power it gives these worst static drops of 0.63 V (run
+signoff-full-3; release 1.0 from run release-3 and its rebuilt layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - base 1.1
+     - north 1.1
+     - base 1.0
+     - north 1.0
+   * - VDD
+     - 0.94% (5.9 mV)
+     - 1.11% (7.0 mV)
+     - 2.13% (13.4 mV)
+     - 2.19% (13.8 mV)
+   * - VSS
+     - 1.77% (11.1 mV)
+     - 1.12% (7.0 mV)
+     - 1.92% (12.1 mV)
+     - 2.03% (12.8 mV)
+
+The specification allows 3% (18.9 mV) for the block alone. The drops of the chip's grid and the
+block's add. If the chip's own drop to the footprints stays within what the block leaves of the
+3% (1.23%, or 7.8 mV, on base and 1.88%, or 11.9 mV, on north, against 0.87% and 0.81% in release 1.0), the
+sum stays within it. A chip that needs more must allow for the block's measured figure in its own
+budget, or feed the block at a finer pitch, which lowers the block's drop.
 
 Test
 ----
@@ -277,7 +354,7 @@ end to end.
 ``make scan-shift`` traces each chain in the routed netlist, giving its length and inversion, and
 shifts a pattern of 2,600 bits through all eight in simulation. The chains are stitched again by
 clock leaf once the tree stands, so their flops differ between the floorplans, while lengths and
-polarities are the same (runs scan-shift-base-2 and scan-shift-north-2, layout-18).
+polarities are the same (runs scan-shift-base-3 and scan-shift-north-3, layout-19).
 
 .. list-table::
    :header-rows: 1
@@ -316,15 +393,15 @@ the base's through that netlist, since no proof compares the two final netlists 
      - complete
    * - synthesized netlist against the RTL
      - ``make equiv-synth`` (functional mode, ``scan_en`` at 0)
-     - yes, no open compare point (run equiv-synth-2)
+     - yes, no open compare point (run equiv-synth-3, on the netlist of the high synthesis effort)
    * - each final netlist against the synthesized one
      - sign-off check ``equiv``, in which an undecided point fails
-     - yes (run release-3)
+     - yes (run signoff-full-3)
    * - each final netlist against the RTL
      - sign-off check ``rtl``, and ``make equiv VARIANT=base`` or ``north``
      - the sign-off check rests some 900 of its 64,782 compare points on random cycles. The own
-       proof is complete, with no open compare point (runs equiv-base-2 and equiv-north-2,
-       layout-18).
+       proof is complete, with no open compare point (runs equiv-base-3 and equiv-north-3,
+       layout-19).
 
 The scan chains are compared in functional mode, with ``scan_en`` held at 0 and ``scan_out``
 left out, and shift mode is tested by ``make scan-shift``.

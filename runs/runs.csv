@@ -33,5 +33,11 @@ trial-a,north,layout-16 with gates up a level only past half a level (scratch tr
 trial-b,north,trial-a with the tree's skew bound 20 ps instead of 30 (scratch tree),GDS,+5.1,0,+10.5,not kept,0,55018,65.0,layout tool after extraction; same database as trial-a,macro_gating.rst
 layout-17,base,scan chains stitched again by clock leaf; gates up a level only past half a level (da73ba2),GDS,+2.2,0,+12.6,2 tracks on 2 edges,0,54877,58.6,layout tool after extraction,macro_gating.rst
 layout-17,north,scan chains stitched again by clock leaf; gates up a level only past half a level (da73ba2),GDS,+7.2,0,+11.2,24 tracks on 24 edges,0,54909,64.5,layout tool after extraction,macro_gating.rst
-layout-18,base,scan enable tree built with 10% slew margin (the release's layout inputs),GDS,+0.7,0,+12.0,1 track on 1 edge,0,54902,58.6,layout tool after extraction,macro_gating.rst
-layout-18,north,scan enable tree built with 10% slew margin (the release's layout inputs),GDS,+5.7,0,+9.7,3 tracks on 3 edges,0,54771,64.3,layout tool after extraction,macro_gating.rst
+layout-18,base,scan enable tree built with 10% slew margin (a486a7d),GDS,+0.7,0,+12.0,1 track on 1 edge,0,54902,58.6,layout tool after extraction,macro_gating.rst
+layout-18,north,scan enable tree built with 10% slew margin (a486a7d),GDS,+5.7,0,+9.7,3 tracks on 3 edges,0,54771,64.3,layout tool after extraction,macro_gating.rst
+layout-19,base,scan enable tree repaired on the routed wires with scan_en freed (eef2c42; the release's layout inputs),GDS,+0.7,0,+12.0,1 track on 1 edge,0,54902,58.6,layout tool after extraction,macro_gating.rst
+layout-19,north,scan enable tree repaired on the routed wires with scan_en freed (eef2c42; the release's layout inputs),GDS,+5.7,0,+9.7,3 tracks on 3 edges,0,54771,64.3,layout tool after extraction,macro_gating.rst
+power-release-3,base,release 1.0 (504df1a) rebuilt in a separate folder for the power split,GDS,+4.1,0,+12.2,6 tracks on 6 edges,0,55718,59.7,layout tool after extraction; sign-off power and ir: PASS (348.16 mW; IR 2.13% and 1.92%),macro_gating.rst
+power-release-3,north,release 1.0 (504df1a) rebuilt in a separate folder for the power split,GDS,+5.4,0,+12.7,2 tracks on 2 edges,0,55531,65.5,layout tool after extraction; sign-off power and ir: PASS (347.68 mW; IR 2.19% and 2.03%),macro_gating.rst
+signoff-full-3,base,layout-19 (eef2c42; RTL b223fb7),GDS,+5.9 (func SS),0,+11.0 (FF),0,0 (sign-off deck; router 0),54518,58.6,whole sign-off with --record: SIGNOFF PASS (29 checks),macro_gating.rst
+signoff-full-3,north,layout-19 (eef2c42; RTL b223fb7),GDS,+12.4 (func SS),0,+9.2 (FF),0,0 (sign-off deck; router 0),54411,64.3,whole sign-off with --record: 28 passed; faults refused one patch header (fixed in 0ed665f; faults alone then 19 of 19),macro_gating.rst
