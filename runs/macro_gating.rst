@@ -76,6 +76,9 @@ own, after extraction, at SS (setup) and FF (hold), in ps. The rows are in ``run
      - +5.7 / 0 / +9.7
      - the flow's design-rule report clean; see the sign-off runs below
 
+The pictures of layout-19 are ``runs/bru_base_floorplan.png``, ``runs/bru_north_floorplan.png``
+(macros, standard-cell area and pins, without wiring) and ``runs/bru_<variant>_routed.png``.
+
 Judged at placement and after the tree
 --------------------------------------
 
