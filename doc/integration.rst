@@ -52,7 +52,8 @@ hand-off netlist, the SPEF of the corner and the constraints. A warning while th
 read fails the check, and so does any port whose setup or hold slack differs by more than 1 ps
 from the project's own session on the final database. The abstract and both timing views are
 linked as one instance in an empty top, and their pins must equal the netlist's ports. In run
-handoff-4 (layout-19, commit eef2c42), as in handoff-1, release-3 and handoff-3 before, every port slack
+handoff-4 (layout-19, commit eef2c42), as in handoff-1, release-3 and handoff-3 before and in the
+release run release-5 (commit dd0c692) after, every port slack
 of both modes at both corners equalled the project's to 0.001 ps on both floorplans, and the
 abstract, timing views and netlist agreed on all 682 signal pins (``runs/handoff_1.rst``). The
 SPEF leaves 332 drivers (base) and 504 (north) unannotated, which drive no net, such as the unused

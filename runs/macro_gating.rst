@@ -227,6 +227,9 @@ faults check was run again alone and passed 19 of 19:
   faults alone on north after the header fix (--only faults --out build/so-faults-north)
   PASS  faults       19 of 19 items passed, 113 s
 
+The release run of commit dd0c692 (run release-5, ``runs/signoff_release_5.rst``) then gave
+SIGNOFF PASS on both floorplans at the release bars, with every figure equal to signoff-full-3's.
+
 Release 1.1 against release 1.0
 -------------------------------
 

@@ -43,3 +43,5 @@ signoff-full-3,base,layout-19 (eef2c42; RTL b223fb7),GDS,+5.9 (func SS),0,+11.0 
 signoff-full-3,north,layout-19 (eef2c42; RTL b223fb7),GDS,+12.4 (func SS),0,+9.2 (FF),0,0 (sign-off deck; router 0),54411,64.3,whole sign-off with --record: 28 passed; faults refused one patch header (fixed in 0ed665f; faults alone then 19 of 19),macro_gating.rst
 release-4,base,release commit candidate 347d1cb rebuilt from a clean clone,GDS,+0.7 (layout tool),0,+12.0,1 track on 1 edge,0,54902,58.6,whole sign-off at the release bars: stopped before its verdict; the checks that finished passed,signoff_release_4.rst
 release-4,north,release commit candidate 347d1cb rebuilt from a clean clone,GDS,+5.7 (layout tool),0,+9.7,3 tracks on 3 edges,0,54771,64.3,whole sign-off at the release bars: stopped before its verdict; the checks that finished passed,signoff_release_4.rst
+release-5,base,release commit dd0c692 of release 1.1 rebuilt from a clean clone,GDS,+5.9 (func SS),0,+11.0 (FF),1 track on 1 edge,0 (sign-off deck; router 0),54902,58.6,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_5.rst
+release-5,north,release commit dd0c692 of release 1.1 rebuilt from a clean clone,GDS,+12.4 (func SS),0,+9.2 (FF),3 tracks on 3 edges,0 (sign-off deck; router 0),54771,64.3,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_5.rst
