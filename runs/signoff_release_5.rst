@@ -83,3 +83,7 @@ port order), the SLVT share (5 of 91,763 and 2 of 90,229 cells), and the hold ce
 
   PASS build/flow/base/final.v: 3768 hold cells (at most 6794)
   PASS build/flow/north/final.v: 3273 hold cells (at most 6347)
+
+The layouts are those pictured after layout-19 (``runs/bru_base_routed.png``,
+``runs/bru_north_routed.png``, ``runs/bru_base_floorplan.png``, ``runs/bru_north_floorplan.png``,
+drawn by ``make flow-picture``); since every figure is equal, they were not drawn again.
