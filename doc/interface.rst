@@ -253,7 +253,8 @@ Gradient records (east)
 
 All nine sums are FP32. The records of a tile leave in reverse depth order, Gaussian N-1
 first, one per Gaussian. The loss is the sum of squared color errors over the tile, with a
-black background.
+black background. A sum can be infinite or NaN. Such a record leaves like any other, and from
+release 1.2 it sets ``ERROR.gradient_not_finite``.
 
 Tile computation
 ----------------
@@ -370,7 +371,7 @@ core clock domain.
      - ``ERROR``
      - RW1C, core
      - 0
-     - bit 0 ``count_over``: a header with N above 256 was dropped
+     - bit 0 ``count_over``, bit 1 ``gradient_not_finite`` (release 1.2)
    * - 0x010
      - ``TILES``
      - RO, core
@@ -390,6 +391,40 @@ core clock domain.
 Other addresses read 0 and complete with ``apb_pslverr``. A write of ``CONTROL`` is held in the
 APB domain and copied to the core's own register between tiles, so a tile always finishes with
 the configuration it started with. A read of ``CONTROL`` returns the value last written.
+Write-data bits outside a register's fields are ignored.
+
+.. list-table:: ERROR fields
+   :header-rows: 1
+
+   * - bit
+     - field
+     - set when
+     - since
+   * - 0
+     - ``count_over``
+     - a header with N above 256 is dropped
+     - release 1.0
+   * - 1
+     - ``gradient_not_finite``
+     - a record leaves on the east port with an all-ones exponent field (infinity or NaN) in
+       any of its nine sums
+     - release 1.2
+   * - 31:2
+     -
+     - never, read 0
+     -
+
+Both bits are sticky and are held in the core domain. A bit is cleared by writing 1 to it, and
+writing 0 leaves it as it is, so a write of 1 clears ``count_over`` alone, 2 clears
+``gradient_not_finite`` alone and 3 clears both. In releases 1.0 and 1.1 bit 1 reads 0 and
+write-data bit 1 is ignored.
+
+``gradient_not_finite`` is set at the second ``clk_core`` edge after the edge that puts the
+record on the port (``east_valid`` high). An access to a core register reaches the core as a
+request, which is raised at the ``clk_apb`` edge after the one that takes the access, or later
+while the handshake of an earlier core-register access is still returning. The core takes the
+request within four ``clk_core`` cycles of that edge. A clear takes effect, and a read samples
+the bits, at the ``clk_core`` edge that takes the request.
 
 Resets
 ------
@@ -411,12 +446,20 @@ the pin rises. In shift mode (``scan_mode`` = 1) the pins act directly.
        flight, any loaded tile and any partial records are discarded. After release the loader
        drops beats until a header, and the core takes ``CONTROL`` again from the APB domain
        before it accepts one. Core registers answer APB accesses with ``apb_pslverr`` meanwhile.
+       Both ``ERROR`` bits, ``TILES`` and ``RECORDS`` return to 0.
    * - APB reset alone
      - ``apb_pready`` is low from the second ``clk_apb`` edge after the pin falls. The register
        file returns to its defaults, so ``CONTROL`` reads 0, and a ``CONTROL`` write that the
        core has not yet taken is discarded. The core keeps the configuration it holds,
        finishes its tile and goes on with it until ``CONTROL`` is next written. An
        access whose setup phase falls inside the reset completes once the reset ends.
+       ``ERROR``, ``TILES`` and ``RECORDS`` are held in the core and keep their values, a set
+       ``gradient_not_finite`` included.
+   * - APB reset alone while a write that clears an ``ERROR`` bit waits for the core
+     - The clear is discarded, and the bit stays set, if the APB domain entered reset at an
+       earlier ``clk_apb`` edge than the one that would raise the write's request. Otherwise
+       the request reaches the core and the clear is applied. A discarded write completes only
+       if the requester still holds it when the reset ends, as a new access.
    * - both
      - all state returns to reset values.
 
@@ -430,8 +473,17 @@ Collisions
      - outcome
    * - APB write of ``CONTROL`` while a tile runs
      - taken at once in the APB domain, applied in the core at the next tile boundary
-   * - APB write of ``ERROR`` in the cycle the core sets a bit
-     - the new error stays set
+   * - an ``ERROR`` bit set in the ``clk_core`` cycle in which the core takes a write that
+       clears it
+     - the set wins and the bit stays 1, for ``count_over`` and ``gradient_not_finite`` alike
+   * - write of 3 to ``ERROR``
+     - both bits are cleared, except a bit that is set in the same cycle
+   * - one ``ERROR`` bit set while a write clears the other
+     - the bits are independent: the set bit stays 1 and the other is cleared
+   * - a record with a non-finite sum leaves while a write of 2 to ``ERROR`` is under way
+     - ``gradient_not_finite`` is cleared if the record was put on the port before the
+       ``clk_apb`` edge that raises the write's request, and stays 1 if it was put on the port
+       two or more ``clk_core`` cycles after that edge. In between, the order is free.
    * - loader and sequencer on the tile buffers
      - never meet: the loader fills only a free buffer, and a buffer is freed after the
        sequencer's last read of it
