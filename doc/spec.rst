@@ -35,7 +35,8 @@ Structure
      - geometry, alpha, forward blend, replay, backward pair math, bank reads and writes
    * - lane reduction and accumulators
      - ``bru_reduce``
-     - cross-lane FP32 sum, tile accumulation, record assembly, east register
+     - cross-lane FP32 sum, tile accumulation, record assembly, east register, non-finite
+       record flag
    * - registers
      - ``bru_regs``
      - APB3 slave on ``clk_apb``, configuration and status crossings
@@ -136,6 +137,56 @@ A skipped pair (exponent not finite or below ln(1/255), alpha below 1/255, T alr
 a pair at which the pixel ends store alpha = G = 0 in the replay word. The backward pass forces
 all nine gradients of such a pair to +0 and keeps S by selection, so an infinite intermediate
 value of a skipped pair can never turn into a NaN in the tile sum.
+
+A record can still carry an infinite or NaN sum. An FP16 infinity or NaN in a record's color, or
+an infinite opacity, is not a skip condition. The color reaches dL/dalpha through (c - S), and
+then S carries it into every Gaussian in front of it in the tile. Finite inputs give a
+non-finite sum only when the Gaussian's mean lies far outside the pixel coordinates.
+
+For a pair that is not skipped, u\ :sup:`2` + v\ :sup:`2` is at most 2 ln 255, so u and v stay
+within 3.33 in magnitude, and G is at most 1, alpha at most 0.99 and T at most 1. The list-end
+color and S are weighted means of FP16 colors, so they stay within 65,504, which bounds dC by
+262,016 and c - S by 131,008. A is then at most 1.03 x 10\ :sup:`11` in magnitude, and g at
+most 6.7 x 10\ :sup:`15` with an opacity of up to 65,504. With the mean inside the pixel
+coordinates (0 to 65,550), dx and dy are within 65,550, and the magnitudes below bound every
+intermediate value and tile sum. A record's sums run over the 256 pixels of the tile, and the
+other Gaussians of the list enter only through the list-end color and S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gradient
+     - one pair, at most
+     - tile sum, at most
+   * - color r, g, b
+     - 2.6 x 10\ :sup:`5`
+     - 6.6 x 10\ :sup:`7`
+   * - opacity
+     - 1.0 x 10\ :sup:`11`
+     - 2.6 x 10\ :sup:`13`
+   * - mean x
+     - 1.5 x 10\ :sup:`21`
+     - 3.8 x 10\ :sup:`23`
+   * - mean y
+     - 2.1 x 10\ :sup:`21`
+     - 5.3 x 10\ :sup:`23`
+   * - conic a, conic c
+     - 1.4 x 10\ :sup:`25`
+     - 3.7 x 10\ :sup:`27`
+   * - conic b
+     - 2.9 x 10\ :sup:`25`
+     - 7.4 x 10\ :sup:`27`
+
+These bounds are derived from the number rules of the interface page. The largest, on the
+conic-b sum, is nearly reached by a Gaussian of opacity 65,504 with its mean at the origin,
+stretched along the diagonal through a tile at the far corner of the coordinate range, with a
+Gaussian behind it and targets of the opposite color at 65,504. At 7.4 x 10\ :sup:`27` it lies a factor of 4.6 x 10\ :sup:`10` below FP32's largest
+finite value of 3.40 x 10\ :sup:`38`, and TF32 has the same range, so no tile sum overflows
+from finite inputs in this range. A mean farther out can overflow one. The pair still blends there when a conic factor is zero (q = r = 0 makes the
+Gaussian unbounded along y), and g (-0.5 dy\ :sup:`2`) exceeds the FP32 range from a dy of
+about 3 x 10\ :sup:`11` with the largest g, and for any nonzero g once dy\ :sup:`2` itself
+overflows above 1.8 x 10\ :sup:`19`. A mean y of 10\ :sup:`20` with q = r = 0 thus gives an
+infinite conic-c sum, or a NaN one where g is zero. Release 1.2 flags such records in ``ERROR``.
 
 Record latency
 --------------
