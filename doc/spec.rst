@@ -383,3 +383,83 @@ The block then counts 77,180 cells at ``LANES`` = 1 and 145,305 at ``LANES`` = 2
 With one lane, that lane owns all 16 checkpoint and replay banks and all four target and
 remaining-color banks, so the north and south macro rows both belong to it, and its datapath lies
 along the centre of the band.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - commit, sign-off run
+   * - 1.0
+     - first release
+     - 504df1a, release-3
+   * - 1.1
+     - a clock gate in front of each of the 54 macro clock pins
+     - dd0c692, release-5
+   * - 1.2
+     - ``ERROR.gradient_not_finite``, made as a functional ECO on the routed databases of 1.1
+     - not yet signed off
+
+Release 1.2 lets software see that a record with an infinite or NaN sum has left. The
+accumulator downstream adds such a record into the parameter gradients like any other, so a
+sticky bit is kept from which a batch can be discarded. The port behaviour is given in the
+interface page (sections Registers, Resets and Collisions). Ports, record format, record latency
+(24 cycles), throughput and every other register stay as in release 1.1.
+
+In the reduction, one register forms a pulse from the east record register and its valid, with
+an AND over each of the nine 8-bit exponent fields and an OR over the nine. It is a stage of its
+own beside the record path, so the record and its latency are untouched, and the pulse is high
+in the cycle after the record is on the port. The reduction's clock gate stays open for the drain
+period after the last pair, so the pulse register returns to 0 after the record and cannot set
+the bit again after a clear. In the register file the sticky bit ``error_gradient_not_finite``
+sits beside ``error_count_over`` and is set in the cycle after the pulse. Its clear is held in
+``status_clear_gradient``, a one-bit APB-side register loaded with write-data bit 1 where
+``status_clear`` is loaded with bit 0. ``status_clear`` keeps its name and width, because the ECO
+matches start registers by name. The clear travels with the existing status handshake, whose
+request is synchronized and whose data is held while it is pending, so no new crossing is
+formed. ``apb_pwdata[1]`` is read for the first time. The change adds three registers and an
+estimated 40 to 70 gates before buffering.
+
+The release 1.1 RTL, testbench and flow scripts stay as they are, so make still rebuilds the
+release 1.1 routed databases, which are the start of the ECO. The RTL and testbench changes are
+patches in ``eco/`` that make applies to a copy of the frozen sources in the build folder
+(``make eco-src``). The patched RTL is synthesized with the release's own settings, and a
+scripted ECO stage copies the fan-in cones of the changed and new registers into each
+floorplan's routed database, matching registers by name, and sweeps the gates left dead. Before
+the patch, each rebuilt start DEF and GDS is compared with checksums committed by the run that
+first built them, and a mismatch stops the stage.
+
+Every start cell is locked at its place and size, so only new cells are placed. A changed net
+that needs repair gets new buffers. The three new flops are scan flops, each stitched into the chain
+whose flops lie nearest and hung on an existing leaf of its clock. The longest chain then has
+at most 2,475 flops against the shortest's 2,471, 0.2% apart where 5% is allowed. ``apb_pwdata[1]`` gets one input buffer
+under its pin, as every other read input has. The wires of the changed nets are removed and
+routed again, followed by fill, extraction and repair limited to the new and changed nets. The
+new path from the pulse register at the east end to the sticky bit at the west end of the north
+edge runs about 420 um, which is estimated at about 400 ps at SS against the 0.9 ns cycle.
+
+The ECO layouts of both floorplans are signed off by a configuration of their own, with the
+locked limits and a design description that names the patched RTL and testbench. Its frozen set is the start
+database's ports, pins, pin order, outline, placement and clock tree, with the swept gates and
+the added clock sinks as the listed exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.2 target
+     - limit, each floorplan
+   * - start cells moved
+     - none
+   * - cells added
+     - at most 200
+   * - nets rerouted
+     - at most 1,000
+   * - hold cells
+     - no more than release 1.1 (3,768 base, 3,273 north)
+   * - workload power at SS
+     - at most 220 mW
+   * - every other target
+     - as for release 1.1
