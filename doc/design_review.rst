@@ -171,3 +171,78 @@ macro's own port and is 0 in reset.
        197 mW in all), target 220 mW
      - sign-off ``power`` on both floorplans (run signoff-full-3), with the split by macro type
        against release-3 (``runs/macro_gating.rst``)
+
+Non-finite gradient flag
+------------------------
+
+The change of release 1.2, ``ERROR.gradient_not_finite`` made as a functional ECO on the routed
+databases of release 1.1, was reviewed against the statement of work, the plan and the released
+design. Records with an FP16 infinity in a color or an infinite opacity, a set and a clear in
+one cycle (the pulse lags the record by one cycle, so the set wins), either reset alone and in
+mid-record, an APB reset while a clear is pending, the first access after each reset, a
+four-state start, the crossing, the growth of the scan chains (at most 2,475 flops, 0.2%), the
+timing of the new paths (about 400 ps over a 420 um run) and the cell and net budgets were worked
+through without a fault in the new logic. The faults found lie in the ECO's method. None of
+their covering runs has been made yet, so every row is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - with only the netlist and the frozen set changed, the ECO's sign-off still names
+       ``rtl/`` and the locked testbench. ``rtl`` would compare the ECO netlist with an RTL
+       whose ERROR snapshot has bit 1 at 0 and which lacks the pulse, sticky and clear
+       registers, and the random cycles behind its undecided points almost never meet a
+       non-finite record. The locked bench masks ERROR reads with 0x1, so bench, coverage,
+       mutants and gatesim never exercise bit 1
+     - high
+     - the ECO sign-off has a design description of its own (``eco/design.json``) naming the
+       patched RTL and the patched testbench
+     - planned: ECO sign-off ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
+       ``equiv`` and ``rtl`` on both floorplans, with a bench case that reads bit 1 set and
+       then cleared
+   * - E2
+     - ``apb_pwdata[1]`` is unread in release 1.1, so the flow's input buffering skipped it, and the
+       copied cone of the new clear register leaves the port driving a gate directly. The
+       port-buffer item of ``electrical`` fails on both floorplans, and buffering the ports
+       again would put a second buffer on every other input, move start cells and break the
+       200-cell budget
+     - medium
+     - the ECO inserts one input buffer on ``apb_pwdata[1]`` alone, under its pin, counted in
+       the added cells, and the ECO configuration drops the port from the unread-input list
+     - planned: ECO sign-off ``electrical`` and ``frozen`` on both floorplans
+   * - E3
+     - the ECO plan kept every start cell in place but let resized cells move. Repair on the
+       exponent nets of the east record flops could upsize a start cell, ASAP7 sizes differ in
+       width, and legalization would then move it, so ``frozen`` placement fails
+     - low
+     - every start cell locked and kept at its size, changed nets repaired with new buffers
+       only, and a start cell that must be resized anyway listed as a frozen exception with its
+       reason
+     - planned: ECO sign-off ``frozen`` (placement) and its ``cells_moved`` figure on both
+       floorplans
+   * - E4
+     - widening ``status_clear`` to two bits renames the start register
+       ``u_regs.status_clear``. Matched by name, it has no partner, so the patch would remove a
+       start flop, leave a gap in its scan chain and remove a clock sink
+     - low
+     - ``status_clear`` keeps its name and width, and the clear of bit 1 is a one-bit register
+       of its own (``u_regs.status_clear_gradient``)
+     - planned: equivalence of the patched netlist with the release netlist by register name;
+       ECO sign-off ``frozen`` (clock_tree, placement); scan shift simulation of the ECO
+       layouts
+   * - E5
+     - routed databases are not committed, and release-5 did not compare its DEFs with those
+       of layout-19, so the rebuilt start database had nothing to be compared against, and a
+       check that can't run fails
+     - low
+     - checksums of each start DEF and GDS committed with the run that first builds them
+       (``runs/eco1_start.sha256``, run eco-start-1), and every later rebuild, the release run
+       included, compared with them before the patch, failing on a mismatch
+     - planned: the ECO stage's start comparison and its planted fault
