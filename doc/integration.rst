@@ -34,6 +34,14 @@ Each timing view is written in a session with its corner alone, from constraints
 driving cells, because a view written with several corners loaded takes the slow
 clock-to-output at the fast corner and hides hold misses at the top.
 
+Release 1.2 is made as a functional ECO on the routed databases of release 1.1, and its hand-off
+views will be rebuilt from the ECO layouts of both floorplans and read back with the same checks.
+The pins do not change. The pin comparison of the ECO layouts must again show the 601 west, east
+and south pins in place and the 81 north pins in order. The one port whose view changes is
+``apb_pwdata[1]``, which drove nothing in release 1.1 and now has an input buffer under its pin,
+so the timing views will give it the capacitance and input arcs of a read input. The run that
+writes and reads back the release 1.2 views has not been made yet.
+
 Constraints
 -----------
 
@@ -222,6 +230,38 @@ West inputs arrive 360 ps after the mean clock arrival at the block's registers,
 neighbour on the east side is farther. APB ports have 4 ns each way. Every functional port is
 registered inside the block. The record latency ``K_REC`` is constant, which lets the gradient
 accumulator book its read-modify-write slots.
+
+Registers
+---------
+
+The register map and every field are given in the interface description, section Registers.
+Release 1.2 adds one field and changes nothing else in the map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - field
+     - release 1.2
+     - release 1.1
+   * - ``ERROR`` (0x00C)
+     - 1
+     - ``gradient_not_finite``
+     - set when a record leaves with an infinite or NaN sum, cleared by writing 1
+     - reads 0, writes ignored
+
+The gradient accumulator adds every record it receives, so a record with an infinite or NaN sum
+spoils the parameter gradients of its batch. Software reads ``ERROR`` after each batch, once the
+batch's last record has left, and an ``ERROR`` read that starts after that returns the flag of
+every record of the batch. When bit 1 is set, the batch must be discarded. Bit 1 is then cleared
+by writing 2 to ``ERROR``, which leaves ``count_over`` as it is (a write of 3 clears both). The
+write must complete before the next batch's first record leaves, because a record that leaves
+while the clear is under way may or may not stay flagged.
+
+A core reset clears the bit, together with the tile in flight. An APB reset alone leaves it set,
+and a clear cut off by an APB reset may be lost, so software that resets the APB domain during a
+clear writes the clear again once the reset has ended.
 
 Power
 -----
