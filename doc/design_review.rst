@@ -234,9 +234,9 @@ their covering runs has been made yet, so every row is planned.
      - low
      - ``status_clear`` keeps its name and width, and the clear of bit 1 is a one-bit register
        of its own (``u_regs.status_clear_gradient``)
-     - planned: equivalence of the patched netlist with the release netlist by register name;
-       ECO sign-off ``frozen`` (clock_tree, placement); scan shift simulation of the ECO
-       layouts
+     - planned: equivalence of the patched netlist with the release netlist by register name,
+       ECO sign-off ``frozen`` (clock_tree and placement) and the scan shift simulation of the
+       ECO layouts
    * - E5
      - routed databases are not committed, and release-5 did not compare its DEFs with those
        of layout-19, so the rebuilt start database had nothing to be compared against, and a
