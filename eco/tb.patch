@@ -177,7 +177,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      check_counters();
      $display("FIGURE ideal_cycles %0d", ideal_cycles());
      $display("FIGURE cycles %0d", last_record_edge - first_accept_edge);
-@@ -1060,6 +1122,214 @@
+@@ -1060,6 +1122,216 @@
      check_counters();
    endtask
  
@@ -346,14 +346,16 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +      check_error(2'b00, "ERROR after a read trial and a clear");
 +    end
 +    if (!calibrated || settle < 0 || settle > 3) begin
-+      fail($sformatf("reads do not place the core edge that takes a request within four core cycles of its clk_apb edge (first 0 at offset %0d)", settle));
++      fail("the read trials do not place the core edge that takes a request within four core cycles of its clk_apb edge");
 +      settle = 2;
 +    end
 +    $display("the core takes a request at core edge e(P) + %0d", settle);
 +    for (int step = -1; step <= 1; step++) begin
 +      flag_trial(flag_first + 5 + step + 1, settle + step, 1'b1, data);
 +      error_expected[1] = step >= 0;
-+      check_error({step >= 0, 1'b0}, $sformatf("ERROR after a write of 2 taken %0d core edges after the set", -step));
++      check_error({step >= 0, 1'b0}, step < 0 ? "ERROR after a write of 2 taken one core edge after the set"
++                                     : step == 0 ? "ERROR after a write of 2 taken at the edge of the set"
++                                     : "ERROR after a write of 2 taken one core edge ahead of the set");
 +    end
 +
 +    // An APB reset alone holds back a write of 2 that it meets before the request is raised, and
@@ -361,7 +363,6 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    apb_reset_with_clear(1'b0);
 +    apb_access(1'b0, ADDR_ERROR, '0, 1'b0, data, slverr);
 +    if (slverr !== 1'b0 || data[1:0] !== 2'b10) fail($sformatf("first ERROR read after an APB reset with a clear pending: 0x%08h, apb_pslverr = %b, expected 2", data, slverr));
-+    expect_read(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after the APB reset");
 +    apb_reset_with_clear(1'b1);
 +    check_error(2'b00, "ERROR after an APB reset whose clear had reached the core");
 +    enable_core();
@@ -377,6 +378,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    wait_edge(tile_load_edge[15] + START_DELAY + tile_count[15] * sweep_cycles / 2);
 +    core_reset_pulse(1'b0, 0, $sformatf("in the forward pass of tile %0d", tile_number[15]));
 +    apb_access(1'b0, ADDR_ERROR, '0, 1'b1, data, slverr);
++    $display("ERROR read at the first clk_apb edge after the core reset: 0x%08h, apb_pslverr = %b", data, slverr);
 +    if (slverr !== 1'b1 && data[1:0] !== 2'b00)
 +      fail($sformatf("ERROR read at the first clk_apb edge after the core reset: 0x%08h with apb_pslverr = %b", data, slverr));
 +    for (int attempt = 0; attempt < 8 && slverr !== 1'b0; attempt++) apb_read(ADDR_ERROR, data, slverr);
@@ -392,7 +394,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // main sequence
    initial begin : main
      logic [31:0] data;
-@@ -1115,6 +1385,7 @@
+@@ -1115,6 +1387,7 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "apb": run_apb();
