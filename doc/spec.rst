@@ -177,16 +177,19 @@ other Gaussians of the list enter only through the list-end color and S.
      - 2.9 x 10\ :sup:`25`
      - 7.4 x 10\ :sup:`27`
 
-These bounds are derived from the number rules of the interface page. The largest, on the
-conic-b sum, is nearly reached by a Gaussian of opacity 65,504 with its mean at the origin,
-stretched along the diagonal through a tile at the far corner of the coordinate range, with a
-Gaussian behind it and targets of the opposite color at 65,504. At 7.4 x 10\ :sup:`27` it lies a factor of 4.6 x 10\ :sup:`10` below FP32's largest
-finite value of 3.40 x 10\ :sup:`38`, and TF32 has the same range, so no tile sum overflows
-from finite inputs in this range. A mean farther out can overflow one. The pair still blends there when a conic factor is zero (q = r = 0 makes the
-Gaussian unbounded along y), and g (-0.5 dy\ :sup:`2`) exceeds the FP32 range from a dy of
-about 3 x 10\ :sup:`11` with the largest g, and for any nonzero g once dy\ :sup:`2` itself
-overflows above 1.8 x 10\ :sup:`19`. A mean y of 10\ :sup:`20` with q = r = 0 thus gives an
-infinite conic-c sum, or a NaN one where g is zero. Release 1.2 flags such records in ``ERROR``.
+These bounds are derived from the number rules of the interface page, and rounding is left out of
+them. The largest reachable magnitude is therefore at most 7.4 x 10\ :sup:`27`, on the conic-b sum,
+a factor of 4.6 x 10\ :sup:`10` below FP32's largest finite value of 3.40 x 10\ :sup:`38`. TF32 has
+the same range, so no tile sum overflows from finite inputs in this range.
+
+A mean farther out can overflow a conic sum, though not the mean, opacity or color sums, which stay
+below 5.3 x 10\ :sup:`23` for any finite input. Where a conic factor is zero, a pair still blends
+far from the mean along the free direction, limited only by the FP32 mean, and where p dx cancels q
+dy the offset reaches 5.9 x 10\ :sup:`13`. The run record of the tile sums
+(``runs/eco1_overflow.rst``) bounds each sum in this way and gives a case, tile 135 of bench run
+``not_finite``. A Gaussian with p = q = 0 and its mean at x = -2\ :sup:`62` has
+finite conic-a pair terms of up to 4.97 x 10\ :sup:`37`, and their sum overflows to -inf at every
+``LANES``. Release 1.2 flags such records in ``ERROR``.
 
 Record latency
 --------------
