@@ -183,7 +183,7 @@ mid-record, an APB reset while a clear is pending, the first access after each r
 four-state start, the crossing, the growth of the scan chains (at most 2,475 flops, 0.2%), the
 timing of the new paths (about 400 ps over a 420 um run) and the cell and net budgets were worked
 through without a fault in the new logic. The faults found lie in the ECO's method. None of
-their covering runs has been made yet, so every row is planned.
+their covering sign-off runs has been made yet, so every row is planned.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,8 @@ their covering runs has been made yet, so every row is planned.
      - the ECO sign-off has a design description of its own (``eco/design.json``) naming the
        patched RTL and the patched testbench
      - planned: ECO sign-off ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
-       ``equiv`` and ``rtl`` on both floorplans, with a bench case that reads bit 1 set and
-       then cleared
+       ``equiv`` and ``rtl`` on both floorplans. The bench case that reads bit 1 set and then
+       cleared is run ``not_finite``, which passes on the patched RTL (``make eco-bench``)
    * - E2
      - ``apb_pwdata[1]`` is unread in release 1.1, so the flow's input buffering skipped it, and the
        copied cone of the new clear register leaves the port driving a gate directly. The
