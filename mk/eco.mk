@@ -22,3 +22,79 @@ $(ECO_SRC)/files.f: $(ECO_SRC)/patch.sum
 	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 
 eco-src: $(ECO_SRC)/files.f
+
+# synthesis of the patched RTL with the release's own script, settings and constraints, run in the
+# copy so that the script reads the patched file list
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/bru_top.v
+
+.PHONY: eco-synth
+
+$(ECO_SYNTH_DIR)/bru_top.sum: $(ECO_SRC)/files.f tools/synth.tcl flow/platform.tcl constraints/bru_func.sdc FORCE
+	$(call content_hash,LANES=$(LANES))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/bru_top.sum
+	mkdir -p $(ECO_SRC)/tools $(ECO_SRC)/flow $(ECO_SRC)/constraints
+	cp tools/synth.tcl $(ECO_SRC)/tools/
+	cp flow/platform.tcl $(ECO_SRC)/flow/
+	cp constraints/bru_func.sdc $(ECO_SRC)/constraints/
+	cd $(ECO_SRC) && SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) $(SYNTH_RUN) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 \
+	    || { tail -30 $(abspath $(ECO_SYNTH_DIR))/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/unit_counts.txt
+
+eco-synth: $(ECO_NETLIST)
+
+# register-by-register comparison with the release's netlist, and the cones to copy
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib.gz)
+ECO_PATCH   := $(ECO_BUILD)/patch.tcl
+
+$(ECO_PATCH): $(ECO_NETLIST) $(BUILD)/flow/synth/bru_top.v scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --release $(BUILD)/flow/synth/bru_top.v --patched $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.json --tcl $@ > $(ECO_BUILD)/cones.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/cones.log; exit 1; }
+	@sed -n '1,/^cone gates/p' $(ECO_BUILD)/cones.txt
+
+.PHONY: eco-cones eco-start eco-patch
+eco-cones: $(ECO_PATCH)
+
+# The start layouts are the release's own, rebuilt by make from the frozen scripts. Each rebuild is
+# compared with the checksums recorded when they were first built, before anything is patched.
+ECO_START_SUMS := runs/eco1_start.sha256
+ECO_DIR        := $(ECO_BUILD)/$(VARIANT)
+START_DIR      := $(BUILD)/flow/$(VARIANT)
+
+$(ECO_DIR)/start.ok: $(START_DIR)/final.odb $(START_DIR)/final.gds $(ECO_START_SUMS) scripts/eco_start.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_start.py --sums $(ECO_START_SUMS) --name $(VARIANT) $(START_DIR)/final.def $(START_DIR)/final.gds > $@.log 2>&1; \
+	  status=$$?; cat $@.log; test $$status -eq 0
+	@mv $@.log $@
+
+eco-start: $(ECO_DIR)/start.ok
+
+# ECO stages on the start database
+define eco_stage
+$(ECO_DIR)/$(1).sum: flow/$(2).tcl flow/settings.tcl flow/platform.tcl $(3) FORCE
+	$$(call content_hash,VARIANT=$(VARIANT) LANES=$(LANES))
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).sum
+	FLOW_DIR=$(ECO_DIR) ECO_START_DB=$(START_DIR)/final.odb ECO_PATCH=$(ECO_PATCH) \
+	    $$(PNR_RUN) flow/$(2).tcl > $(ECO_DIR)/$(1).log 2>&1 || { tail -30 $(ECO_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,1_patch,eco_patch,$(ECO_DIR)/start.ok $(ECO_PATCH) constraints/bru_func.sdc))
+
+$(eval $(call eco_stage,15_fill,eco_route,$(ECO_DIR)/1_patch.odb))
+$(eval $(call eco_stage,final,final,$(ECO_DIR)/15_fill.odb constraints/bru_func.sdc))
+$(eval $(call eco_stage,final_shift,shift_report,$(ECO_DIR)/final.odb constraints/bru_shift.sdc))
+
+$(ECO_DIR)/final.v $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/stream.py flow/stream_inputs.tcl flow/platform.tcl
+	$(PYTHON_EXE) flow/stream.py --def $(ECO_DIR)/final.def $(STREAM_INPUTS) --out $@ > $(ECO_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/stream.log; exit 1; }
+
+.PHONY: eco-route eco-final eco-layout
+eco-patch: $(ECO_DIR)/1_patch.odb
+eco-route: $(ECO_DIR)/15_fill.odb
+eco-final: $(ECO_DIR)/final.odb
+eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/final_shift.odb
