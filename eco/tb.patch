@@ -1,7 +1,17 @@
 diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -170,6 +170,18 @@
+@@ -104,7 +104,8 @@
+ 
+   // run state
+   string test_name = "";
+-  string cases = "tests/cases";
++  // Sign-off passes no +cases, and the cases of release 1.2 stand in the patched copy.
++  string cases = "build/eco1/src/tests/cases";
+   int error_count = 0;
+   int lanes = 0;
+   int sweep_cycles = 0;
+@@ -170,6 +171,18 @@
    // idle spell, watched by the probes bound below
    bit idle_check = 1'b0;
  
@@ -20,7 +30,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // failures
    task automatic fail(input string message);
      error_count++;
-@@ -196,6 +208,11 @@
+@@ -196,6 +209,11 @@
      endcase
    endfunction
  
@@ -32,7 +42,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // sweep schedule
    function automatic int segment_last(input int count, input int segment);
      int last;
-@@ -234,6 +251,8 @@
+@@ -234,6 +252,8 @@
      for (int r = 0; r < EAST_DEPTH; r++) east_mem[r] = EAST_END;
      $readmemh(west_name, west_mem);
      $readmemh(east_name, east_mem);
@@ -41,7 +51,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      while (beat_total < WEST_DEPTH && west_mem[beat_total] !== WEST_END) beat_total++;
      while (file_record_total < EAST_DEPTH && east_mem[file_record_total] !== EAST_END) file_record_total++;
      if (beat_total == 0) fail($sformatf("%s holds no beats", west_name));
-@@ -293,6 +312,18 @@
+@@ -293,6 +313,18 @@
        tile_phase[j] = -1;
        if (count <= 256 && tile_last_beat[j] - tile_first_beat[j] != count + 64)
          fail($sformatf("tile %0d of the stream has %0d beats, not %0d", tile_number[j], tile_last_beat[j] - tile_first_beat[j] + 1, count + 65));
@@ -60,7 +70,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        if (count >= 1 && count <= 256) begin
          if (pointer < file_record_total && int'(east_mem[pointer][319:304]) == tile_number[j]) begin
            for (int r = 0; r < count; r++) begin
-@@ -336,6 +367,12 @@
+@@ -336,6 +368,12 @@
        end
      end
  
@@ -73,7 +83,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      record_total = 0;
      for (int j = 0; j < tile_total; j++) begin
        int first;
-@@ -381,7 +418,10 @@
+@@ -381,7 +419,10 @@
        end else begin
          if (first_accept_edge < 0) first_accept_edge = edge_count;
          while (monitor_tile + 1 < tile_total && beats_accepted > tile_last_beat[monitor_tile]) monitor_tile++;
@@ -85,7 +95,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
          if (west_data !== west_mem[beats_accepted]) fail($sformatf("beat %0d was accepted as %064h, the stream holds %064h", beats_accepted, west_data, west_mem[beats_accepted]));
          if (beats_accepted == tile_last_beat[monitor_tile] && tile_count[monitor_tile] <= 256) schedule_tile(monitor_tile, edge_count);
        end
-@@ -401,6 +441,7 @@
+@@ -401,6 +442,7 @@
      r = position - tile_first_record[j];
      gaussian = tile_count[j] - 1 - r;
      expected = east_mem[expected_record[position]];
@@ -93,7 +103,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (east_data[319:304] !== expected[319:304])
        fail($sformatf("record %0d: tile number %0d, expected %0d", position, east_data[319:304], expected[319:304]));
      if (east_data[303:288] !== expected[303:288])
-@@ -630,6 +671,7 @@
+@@ -630,6 +672,7 @@
      core_resets++;
      last_core_reset_edge = edge_count;
      records_at_reset = records_seen;
@@ -101,7 +111,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      chain_valid = 1'b0;
      for (int j = 0; j < tile_total; j++) begin
        if (tile_records[j] > 0 && beats_accepted > tile_first_beat[j] && records_seen < tile_first_record[j] + tile_records[j])
-@@ -784,6 +826,7 @@
+@@ -784,6 +827,7 @@
      if (data < with_records || data > with_records + without_records)
        fail($sformatf("TILES reads %0d, expected %0d tiles with records and at most %0d more without", data, with_records, without_records));
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS at the end");
@@ -109,7 +119,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    endtask
  
    task automatic enable_core();
-@@ -939,7 +982,7 @@
+@@ -939,7 +983,7 @@
      expect_read(ADDR_ID, ID_VALUE, '1, "ID");
      expect_read(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL");
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS");
@@ -118,7 +128,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      expect_read(ADDR_TILES, 32'h0, '1, "TILES");
      expect_read(ADDR_RECORDS, 32'h0, '1, "RECORDS");
      expect_read(ADDR_LANES, lanes, '1, "LANES");
-@@ -997,13 +1040,14 @@
+@@ -997,13 +1041,14 @@
      // count_over and its clear
      count_over = 1'b0;
      for (int j = 0; j < tile_total; j++) if (tile_count[j] > 256) count_over = 1'b1;
@@ -136,7 +146,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
  
      // A STATUS read whose core reset comes after the setup phase ends with apb_pslverr once
      // the core is seen in reset, and an ID read right behind it takes its two cycles.
-@@ -1017,6 +1061,7 @@
+@@ -1017,6 +1062,7 @@
          core_resets++;
          last_core_reset_edge = edge_count;
          records_at_reset = records_seen;
@@ -144,7 +154,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        end
      join
      if (slverr !== 1'b1) fail($sformatf("read of STATUS caught by a core reset completed with apb_pslverr = %b", slverr));
-@@ -1039,14 +1084,31 @@
+@@ -1039,14 +1085,31 @@
      repeat (40) @(posedge clk_core);
      repeat (5) @(posedge clk_apb);
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS after core reset");
@@ -177,7 +187,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      check_counters();
      $display("FIGURE ideal_cycles %0d", ideal_cycles());
      $display("FIGURE cycles %0d", last_record_edge - first_accept_edge);
-@@ -1060,6 +1122,216 @@
+@@ -1060,11 +1123,221 @@
      check_counters();
    endtask
  
@@ -394,7 +404,13 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // main sequence
    initial begin : main
      logic [31:0] data;
-@@ -1115,6 +1387,7 @@
+     logic slverr;
+-    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
++    if (!$value$plusargs("cases=%s", cases)) cases = "build/eco1/src/tests/cases";
+     if (!$value$plusargs("test=%s", test_name)) begin
+       $display("BENCH FAIL no +test=NAME given");
+       $fatal(1, "no test");
+@@ -1115,6 +1388,7 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "apb": run_apb();
