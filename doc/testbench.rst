@@ -8,6 +8,15 @@ which the specification places it. A run is chosen with ``+test=NAME`` and passe
 line is ``BENCH PASS``. ``make bench`` runs every one of them in the two-state build that
 sign-off uses, and ``make bench-sim`` in the four-state simulator.
 
+Release 1.2 adds ``ERROR.gradient_not_finite``. Its testbench is the locked one with the patch
+``eco/tb.patch``, and its model and cases come from ``eco/model.patch``. ``make eco-bench``
+applies them to a copy in the build folder together with the RTL patch and runs all twelve runs
+there. ``make eco-bench-idle``, ``make eco-bench-reset`` and ``make eco-model-test`` do the same
+for the idle test, the short core reset test and the model's own test. Without ``+cases`` the
+patched testbench reads ``build/eco1/src/tests/cases``, because the sign-off of release 1.2 runs
+it with the run names alone. The rows marked release 1.2 below hold for the patched testbench
+only.
+
 Checks
 ------
 
@@ -37,6 +46,12 @@ Every run makes the checks below.
        CONTROL write of the opposite data while ``apb_psel`` is low
    * - counters
      - ``RECORDS``, ``TILES`` and ``STATUS`` at the end of the run
+   * - ``ERROR`` (release 1.2)
+     - both bits at the end of the run equal those set by the records and headers seen since
+       the last core reset or clear. A record sets bit 1 when its expected sums have an all-ones
+       exponent, a header with N above 256 sets bit 0. The model's ERROR bits of each tile
+       (``RUN.error``, one line per tile: number, then the bits at LANES = 1, 2 and 4) must agree
+       with the expected records and headers
    * - end
      - no record after the last one, over a quiet spell of four sweeps
 
@@ -75,6 +90,9 @@ Runs
    * - ``late``
      - twelve tiles of one to four Gaussians, each tile's last target beat held until 28 down
        to 8 cycles before the previous tile's last sweep ends
+   * - ``not_finite`` (release 1.2)
+     - seventeen tiles sent one at a time, with ``ERROR`` read and written between them, as
+       described below
 
 The ``late`` run makes tiles start 0 to 20 cycles after the previous tile's last sweep, while
 the previous tile's last records still leave the lanes, so that the start delay and the end of
@@ -93,6 +111,105 @@ In the ``apb_reset`` run the stream stops inside a tile while ``CONTROL`` is wri
 the APB domain is reset, and the next header comes 20 cycles after the tile's last beat. The
 write is still waiting for the tile boundary when the reset returns the register file to its
 defaults, so the core goes on with the enable that it holds and must take that header.
+
+Non-finite records
+------------------
+
+In release 1.2 the ``workload`` run reads ``ERROR`` about every 40 APB cycles while its
+records leave, and each read must return 0. The reads do not change its cycle count (538,486).
+Every run ends with the ``ERROR`` check above, so run ``small`` must end with bit 1 set by its
+tile with infinite targets, and run ``apb`` checks bit 1 as 0 beside ``count_over``.
+
+Run ``not_finite`` takes its tiles in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - contents
+     - checks
+   * - 130
+     - an infinite red color in a Gaussian that blends no pixel
+     - finite records, ``ERROR`` reads 0
+   * - 131
+     - an infinite red color in the third of four Gaussians
+     - ``ERROR`` reads 2, and still 2 after writes of 0 and of 1
+   * - 132
+     - a dropped header
+     - 3, then 2 after a write of 1 and 0 after a write of 2
+   * - 133, 134
+     - a NaN green color in the second of four Gaussians, then a dropped header
+     - 2, then 3, then 1 after a write of 2 and 0 after a write of 1
+   * - 135
+     - a conic-a sum that overflows from finite inputs
+     - 2, then 0 after a write of 3
+   * - 136 to 140
+     - one Gaussian with an infinite color each, read trials
+     - the core edge that takes a request is found
+   * - 141 to 143
+     - the same, write trials
+     - the clear taken one edge after the set, at its edge, and one edge ahead of it
+   * - 144
+     - the same
+     - 2 before the core reset
+   * - 145
+     - eight finite Gaussians, hit by a core reset in the forward pass
+     - the ``ERROR`` read at the first ``clk_apb`` edge after the reset ends with
+       ``apb_pslverr`` or reads 0, and later reads give 0
+   * - 146
+     - two finite Gaussians after the reset
+     - records and counters since the reset
+
+The records of tiles 131, 133 and 135 are checked against the model like any other. The case
+of tile 135 is derived in the run record of the FP32 tile sums from finite inputs.
+
+A set and a clear meet only if the record sets the bit at the core edge that takes the write's
+request, which the ports do not show. The run finds that edge with reads. Let P be the
+``clk_apb`` edge that raises a request and e(P) the first core edge after it. For each trial
+the bench chooses P, holds the last target beat of a one-Gaussian tile until the edge that
+makes its record set the bit at e(P) + k, and starts an ``ERROR`` access whose setup phase
+begins just after P - 2. Five reads with k = 0 to 4 return bit 1 set for every k below some K
+and clear from K on, because a read samples the bit at the edge that takes it, before the set
+of that edge. The RTL gives K = 2. Writes of 2 at k = K - 1, K and K + 1 must then leave
+bit 1 at 0, 1 and 1, so the second one is the set in the cycle of its clear. The run fails when
+the reads are not of this form or K exceeds 3, which the specification's four core cycles
+allow.
+
+Between tiles 143 and 144 the APB domain is reset twice, each time with the pin falling
+between two ``clk_apb`` edges Q and Q + 1 while an ``ERROR`` write of 2 is under way. The
+first write is taken at Q + 2, when the domain has entered reset, so its request is never
+raised, and ``ERROR`` reads 2 after the reset. The second is taken at Q + 1 and raises its
+request at Q + 2, so the clear reaches the core, and ``ERROR`` reads 0. The bench drops both
+writes during the reset, and neither completes.
+
+Each of these checks was seen to fail on at least one planted fault of ``tests/faults``
+(``make eco-fault FAULT=tests/faults/eco1_NAME.patch``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing check of run ``not_finite``
+   * - ``eco1_set_loses_to_clear``
+     - the write taken at the edge of the set
+   * - ``eco1_flag_kept_in_core_reset``
+     - the reads after the core reset
+   * - ``eco1_wait_for_core_keep_flag``
+     - the read at the first ``clk_apb`` edge after the core reset
+   * - ``eco1_request_at_take_edge``
+     - the write taken one core edge after the set, and the first APB reset
+   * - ``eco1_clear_without_data``
+     - the write of 0
+   * - ``eco1_clear_from_bit_0``
+     - the write of 1, and the read trials
+   * - ``eco1_flag_never_set``
+     - tiles 131, 133 and 135
+   * - ``eco1_flag_on_nan_only``
+     - tile 135
+   * - ``eco1_flag_on_every_record``
+     - tile 130, and every read of the ``workload`` run
+   * - ``eco1_flag_without_valid``
+     - the write of 2 after tile 132
 
 Mutant survivors
 ----------------
