@@ -98,3 +98,48 @@ eco-patch: $(ECO_DIR)/1_patch.odb
 eco-route: $(ECO_DIR)/15_fill.odb
 eco-final: $(ECO_DIR)/final.odb
 eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/final_shift.odb
+
+# Checks of the ECO layouts: equivalence of the ECO netlist against the patched RTL, the scan
+# shift simulation of its chains, and the project's own layout checks. The hold-cell limit of the
+# ECO is the count of release 1.1's signed-off layouts (run release-5).
+ECO_HOLD_CELLS_base  := 3768
+ECO_HOLD_CELLS_north := 3273
+
+.PHONY: eco-equiv eco-scan-shift eco-scan-shift-only eco-check-layout eco-check-results eco-handoff
+
+eco-equiv: EQUIV_SOURCES = $(ECO_SRC)/files.f
+eco-equiv: $(ECO_DIR)/final.odb
+	$(call equiv_prove,$(ECO_DIR)/final.v,$(ECO_BUILD)/equiv/$(VARIANT),$(ECO_SYNTH_DIR)/stages)
+
+eco-scan-shift: $(ECO_DIR)/final.odb
+	@$(MAKE) --no-print-directory eco-scan-shift-only
+
+# the same on the netlist as it stands, with no stage redone
+eco-scan-shift-only:
+	@$(MAKE) --no-print-directory scan-shift-only SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_BUILD=$(ECO_BUILD)/scan/$(VARIANT)
+
+eco-check-layout:
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/base/final.def --settings flow/settings.tcl --variant base --lanes $(LANES)
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/north/final.def --settings flow/settings.tcl --variant north --lanes $(LANES)
+	$(PYTHON) scripts/check_outline.py --def $(ECO_BUILD)/base/final.def --variant base
+	$(PYTHON) scripts/check_outline.py --def $(ECO_BUILD)/north/final.def --variant north
+	$(PYTHON) scripts/check_outline.py --compare $(ECO_BUILD)/base/final.def $(ECO_BUILD)/north/final.def
+	$(PYTHON) scripts/check_slvt.py $(ECO_BUILD)/base/final.def $(ECO_BUILD)/north/final.def
+	$(PYTHON) scripts/check_hold_cells.py --netlist $(ECO_BUILD)/base/final.v --limit $(ECO_HOLD_CELLS_base)
+	$(PYTHON) scripts/check_hold_cells.py --netlist $(ECO_BUILD)/north/final.v --limit $(ECO_HOLD_CELLS_north)
+	$(MAKE) --no-print-directory VARIANT=base eco-check-results
+	$(MAKE) --no-print-directory VARIANT=north eco-check-results
+
+# hand-off views of the ECO layout, written and read back as the release's are
+eco-handoff: $(ECO_DIR)/final.gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR) HANDOFF_DIR=$(ECO_BUILD)/handoff/$(VARIANT)
+
+# the layout reports and logs of one ECO layout, held to signoff/pending as the release's are
+eco-check-results: $(ECO_DIR)/final.odb
+	$(PYTHON) scripts/check_layout_results.py --flow-dir $(ECO_DIR) --eco-start $(START_DIR) --name bru-eco1 \
+	    --variant $(VARIANT) --pending signoff/pending
+
+# pin positions of both ECO layouts, for the change order's record
+.PHONY: eco-handoff-pins
+eco-handoff-pins: scripts/compare_pins.py
+	$(PYTHON) scripts/compare_pins.py $(ECO_BUILD)/base/final.def $(ECO_BUILD)/north/final.def --out runs/pins_base_north.rst

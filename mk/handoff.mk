@@ -1,4 +1,6 @@
-HANDOFF_DIR     := $(BUILD)/handoff/$(VARIANT)
+# the layout whose views are written: the flow's own, or another stage folder such as an ECO's
+HANDOFF_FROM    ?= $(FLOW_BUILD)/$(VARIANT)
+HANDOFF_DIR     ?= $(BUILD)/handoff/$(VARIANT)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_SDC     := $(HANDOFF_WORK)/bru_func_views.sdc
 HANDOFF_THREADS ?= 4
@@ -10,14 +12,14 @@ HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,bru_top.gds bru_top.v bru_top.lef
 # the layout is finished first, with the flow's own settings
 handoff: handoff-views $(HANDOFF_DIR)/readback.rpt
 
-handoff-views: $(FLOW_DIR)/final.gds $(HANDOFF_FILES)
+handoff-views: $(HANDOFF_FROM)/final.gds $(HANDOFF_FILES)
 
-$(HANDOFF_DIR)/bru_top.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/bru_top.gds: $(HANDOFF_FROM)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the final stage writes the netlist beside its database
-$(HANDOFF_DIR)/bru_top.v: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/bru_top.v: $(HANDOFF_FROM)/final.v $(HANDOFF_FROM)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -29,14 +31,14 @@ $(HANDOFF_SDC): constraints/bru_func.sdc
 
 # each corner in a session of its own, the slow one with the abstract
 $(HANDOFF_DIR)/bru_top_SS.lib $(HANDOFF_DIR)/bru_top_SS.spef $(HANDOFF_DIR)/bru_top.lef &: \
-  $(FLOW_DIR)/final.odb $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_COMMON)
+  $(HANDOFF_FROM)/final.odb $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_COMMON)
 	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/slow.log 2>&1 || { tail -30 $(HANDOFF_WORK)/slow.log; exit 1; }
+	  FLOW_DIR=$(HANDOFF_FROM) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/slow.log 2>&1 || { tail -30 $(HANDOFF_WORK)/slow.log; exit 1; }
 
 $(HANDOFF_DIR)/bru_top_FF.lib $(HANDOFF_DIR)/bru_top_FF.spef &: \
-  $(FLOW_DIR)/final.odb $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_COMMON)
+  $(HANDOFF_FROM)/final.odb $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_COMMON)
 	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
-	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/fast.log 2>&1 || { tail -30 $(HANDOFF_WORK)/fast.log; exit 1; }
+	  FLOW_DIR=$(HANDOFF_FROM) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/fast.log 2>&1 || { tail -30 $(HANDOFF_WORK)/fast.log; exit 1; }
 
 # Each mode at each corner is timed on the final database with the project's constraints, which
 # the session writes out as it holds them, with the port budgets' reference pins resolved. A fresh
@@ -47,10 +49,10 @@ HANDOFF_MODES   := func shift
 HANDOFF_SLACKS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(mode)_$(corner).slack))
 
 define handoff_read
-$(HANDOFF_WORK)/project_$(1)_$(2).slack $(HANDOFF_WORK)/bru_$(1)_$(3)_written.sdc &: $(FLOW_DIR)/final.odb \
+$(HANDOFF_WORK)/project_$(1)_$(2).slack $(HANDOFF_WORK)/bru_$(1)_$(3)_written.sdc &: $(HANDOFF_FROM)/final.odb \
   constraints/bru_$(1).sdc flow/handoff_read.tcl $(FLOW_COMMON) $(HANDOFF_DIR)/bru_top_$(3).spef
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=project HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $$(PNR_RUN) flow/handoff_read.tcl > $(HANDOFF_WORK)/project_$(1)_$(2).log 2>&1 || { tail -30 $(HANDOFF_WORK)/project_$(1)_$(2).log; exit 1; }
+	  FLOW_DIR=$(HANDOFF_FROM) $$(PNR_RUN) flow/handoff_read.tcl > $(HANDOFF_WORK)/project_$(1)_$(2).log 2>&1 || { tail -30 $(HANDOFF_WORK)/project_$(1)_$(2).log; exit 1; }
 
 $(HANDOFF_DIR)/bru_$(1)_$(3).sdc: $(HANDOFF_WORK)/bru_$(1)_$(3)_written.sdc
 	{ echo "# $(1) mode of bru_top at the $(2) corner ($(3)), $(VARIANT) floorplan"; \
@@ -67,7 +69,7 @@ endef
 
 define handoff_views_session
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SOURCE=views HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(PNR_RUN) flow/handoff_read.tcl > $(HANDOFF_WORK)/views_$(1)_$(2).log 2>&1 \
+	  FLOW_DIR=$(HANDOFF_FROM) $(PNR_RUN) flow/handoff_read.tcl > $(HANDOFF_WORK)/views_$(1)_$(2).log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/views_$(1)_$(2).log; rm -f $(HANDOFF_WORK)/views_$(1)_$(2).slack; exit 1; }
 	@! awk '/^handoff: reading /{on=1} /^handoff: read /{on=0} on && /WARNING|ERROR/' $(HANDOFF_WORK)/views_$(1)_$(2).log | grep . \
 	  || { echo "warnings while the hand-off constraints were read"; rm -f $(HANDOFF_WORK)/views_$(1)_$(2).slack; exit 1; }
@@ -81,7 +83,7 @@ $(HANDOFF_WORK)/abstract.log: $(HANDOFF_SLACKS) flow/handoff_abstract.tcl $(HAND
 	$(handoff_abstract_session)
 
 define handoff_abstract_session
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log.new 2>&1 \
+	FLOW_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log.new 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/abstract.log.new; exit 1; }
 	mv $(HANDOFF_WORK)/abstract.log.new $(HANDOFF_WORK)/abstract.log
 endef

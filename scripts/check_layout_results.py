@@ -5,6 +5,11 @@ Every finding fails unless a pending row covers it: a sign-off key NAME:CHECK or
 (NAME is the design or design-variant, * allowed in NAME and ITEM), or one of the own keys below.
 A figure that can't be read fails, and so does an own row that covers nothing.
 
+With --eco-start, FLOW_DIR holds an ECO's stages on a routed start layout (1_patch, 15_fill,
+final, final_shift): the router figures come from the ECO's detailed route and final check, the
+overflow from the ECO's incremental global route, and the power-grid check from the start layout's
+folder, since the ECO keeps the grid.
+
     layout-setup-slack            negative setup slack at SS or FF, functional mode
     layout-hold-slack             negative hold slack at SS or FF, functional mode
     layout-shift-hold-slack       negative hold slack at SS or FF, shift mode
@@ -191,14 +196,17 @@ def marker_count(path):
     return markers
 
 
-def check_router(flow_dir, reports, report, findings):
-    for stage in ("12_detail_route", "13_shift_repair", "14_func_repair"):
+def check_router(flow_dir, reports, report, findings, eco=False):
+    stages = ("15_fill",) if eco else ("12_detail_route", "13_shift_repair", "14_func_repair")
+    for stage in stages:
         path = os.path.join(flow_dir, stage + ".log")
         count = last_router_count(path)
         report(f"router violations after {stage}", str(count), path)
         if count:
             findings.append(Finding("layout-router-drc", "routing", "rules/*", f"{count} router violations in {path}"))
-    for name in ("route_drc_final.rpt", "route_drc_shift.rpt", "route_drc_func.rpt", "final_drc.rpt"):
+    names = ("eco_route_drc.rpt", "final_drc.rpt") if eco else \
+        ("route_drc_final.rpt", "route_drc_shift.rpt", "route_drc_func.rpt", "final_drc.rpt")
+    for name in names:
         path = os.path.join(reports, name)
         count = marker_count(path)
         report("router markers", str(count), path)
@@ -224,6 +232,18 @@ def check_overflow(flow_dir, reports, report, findings):
     for congestion in glob.glob(os.path.join(reports, "congestion*.rpt")):
         if os.path.getmtime(congestion) >= start and os.path.getsize(congestion):
             findings.append(Finding("layout-route-overflow", None, None, f"congestion reported in {congestion}"))
+
+
+def check_eco_overflow(flow_dir, report, findings):
+    path = os.path.join(flow_dir, "1_patch.log")
+    text = read_text(path)
+    runs = re.findall(r"^\[INFO LPN-0001\] global_route: wall", text, re.MULTILINE)
+    if len(runs) < 2:
+        raise Unreadable(f"{path} holds {len(runs)} of the incremental global route's two steps")
+    warnings = re.findall(r"^\[(?:WARNING|ERROR) GRT-\d+\].*$", text, re.MULTILINE)
+    report("incremental global-route warnings", str(len(warnings)), path)
+    if warnings:
+        findings.append(Finding("layout-route-overflow", None, None, f"{path}: {warnings[-1]}"))
 
 
 # DEF
@@ -381,8 +401,10 @@ def check_power_grid(flow_dir, report, findings):
         findings.append(Finding("layout-supply-pins", "grid", "*", f"{len(faults)} faults in {path}: {faults[0]}"))
 
 
-def check_constraints(flow_dir, report, findings):
-    for stage, mode in (("final", "func"), ("13_shift_repair", "shift"), ("final_shift", "shift")):
+def check_constraints(flow_dir, report, findings, eco=False):
+    stages = (("final", "func"), ("final_shift", "shift")) if eco else \
+        (("final", "func"), ("13_shift_repair", "shift"), ("final_shift", "shift"))
+    for stage, mode in stages:
         path = os.path.join(flow_dir, stage + ".log")
         text = read_text(path)
         unmatched = re.findall(r"^\[(?:WARNING|ERROR) STA-\d+\].*(?:not found|no valid objects|matches no).*$",
@@ -402,7 +424,9 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--macro-prefix", default="fake")
+    parser.add_argument("--eco-start", help="the start layout's folder when FLOW_DIR holds an ECO's stages")
     options = parser.parse_args()
+    eco = options.eco_start is not None
 
     reports = os.path.join(options.flow_dir, "reports")
     names = (options.name, f"{options.name}-{options.variant}")
@@ -415,10 +439,11 @@ def main():
     checks = (
         lambda: check_timing(reports, report, findings),
         lambda: check_electrical(reports, report, findings),
-        lambda: check_router(options.flow_dir, reports, report, findings),
-        lambda: check_overflow(options.flow_dir, reports, report, findings),
-        lambda: check_power_grid(options.flow_dir, report, findings),
-        lambda: check_constraints(options.flow_dir, report, findings),
+        lambda: check_router(options.flow_dir, reports, report, findings, eco),
+        (lambda: check_eco_overflow(options.flow_dir, report, findings)) if eco else
+        (lambda: check_overflow(options.flow_dir, reports, report, findings)),
+        lambda: check_power_grid(options.eco_start if eco else options.flow_dir, report, findings),
+        lambda: check_constraints(options.flow_dir, report, findings, eco),
         lambda: check_layout(os.path.join(options.flow_dir, "final.def"), options.lef_dir, options.macro_prefix,
                              report, findings),
     )
