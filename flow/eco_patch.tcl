@@ -3,7 +3,8 @@ source flow/settings.tcl
 # functional ECO on the routed start database: the cones of scripts/eco_cones.py are copied in,
 # the dead gates swept, and only the new cells placed
 set ::clock_tree_built 1
-read_libraries $corners
+# the session times only the clock leaves' late arrivals at the fast corner, which bound hold
+read_libraries fast
 read_db $::env(ECO_START_DB)
 read_sdc $func_sdc
 set_wire_values
@@ -119,7 +120,7 @@ foreach flop $eco_flops {
             dict set net_map $net_name $net
         }
         lappend new_flops [list $inst $pins $peers]
-        puts $log "new flop $name ([$inst getMaster] getName)"
+        puts $log "new flop $name ([[$inst getMaster] getName])"
     } else {
         set inst [find_inst $release_name]
         lappend new_flops [list $inst $pins {}]
@@ -222,59 +223,87 @@ dict for {master names} $swept {
     puts $log "swept [llength $names] $master: $names"
 }
 
-# first places: the mean of the pins each new cell connects to, twice over so that chains settle
+# first places: the mean of the pins each new cell connects to, three times over so that chains
+# settle; the cells given as fixed (the input buffer under its pin, later the placed flops) stay
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set placed_new {}
-foreach pass {1 2 3} {
-    foreach inst $added {
-        if {[string match eco1_input_* [$inst getName]]} {
-            lappend placed_new $inst
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                if {$neighbour in $added && $neighbour ni $placed_new} continue
-                lassign [centre $neighbour] x y
-                lappend xs $x
-                lappend ys $y
+proc settle {movable fixed} {
+    set placed $fixed
+    foreach pass {1 2 3} {
+        foreach inst $movable {
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {$neighbour in $::added && $neighbour ni $placed} continue
+                    lassign [centre $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            if {![llength $xs]} continue
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            if {$inst ni $placed} {
+                lappend placed $inst
             }
         }
-        if {![llength $xs]} continue
-        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-        if {$inst ni $placed_new} {
-            lappend placed_new $inst
+    }
+    foreach inst $movable {
+        if {$inst ni $placed} {
+            error "new cell [$inst getName] has no placed neighbour"
         }
     }
 }
-foreach inst $added {
-    if {$inst ni $placed_new} {
-        error "new cell [$inst getName] has no placed neighbour"
-    }
-}
+set input_buffers [lmap inst $added { if {[string match eco1_input_* [$inst getName]]} { set inst } else continue }]
+settle [lmap inst $added { if {$inst ni $input_buffers} { set inst } else continue }] $input_buffers
 
-# clock, scan enable and chain of each new flop from the nearest flop on its clock in the same unit
+# clock, scan enable, chain and place of each new flop
+# The reach is 60 um on the core clock. On the APB clock, whose 10 ns period leaves several ns of
+# setup slack anywhere in the unit, it is the whole unit: a path from an APB input has no launch
+# leaf in the tree to cancel its capture leaf's latency, so its hold margin comes from the
+# earliest leaf that the unit has.
+# Of the flops on its clock in the same unit within reach of its first place, the one whose clock
+# pin arrives first at the fast corner on the late side, where a hold check takes its capture
+# edge, lends the new flop its leaf, scan enable and place in the chain, and the new flop is put
+# beside it, among the sinks of its leaf, so that its own clock wire stays short. The new paths
+# then get their hold margin from the tree and need no hold cells. The arrivals are read on the
+# start layout's extracted wires.
+set_routing_layers -signal $route_layers -clock $route_clock_layers
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set core_reach [dbu 60.0]
+set flops_placed {}
 foreach entry $new_flops {
     lassign $entry inst pins peers
     if {![llength $peers]} continue
+    set clock [get_full_name [lindex [get_property [get_pins "[[find_inst [lindex $peers 0]] getName]/CLK"] clocks] 0]]
+    set reach [expr {$clock eq "clk_apb" ? 1e18 : $core_reach}]
     lassign [centre $inst] x y
-    set nearest ""
-    set best 1e18
+    set candidates {}
     foreach peer_name $peers {
         set peer [find_inst $peer_name]
         lassign [centre $peer] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best} {
-            set best $distance
+        lappend candidates [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set near [lmap candidate $candidates { if {[lindex $candidate 0] <= $reach} { set candidate } else continue }]
+    if {[llength $near] < 4} {
+        set near [lrange $candidates 0 3]
+    }
+    set nearest ""
+    set earliest 1e18
+    foreach candidate $near {
+        lassign $candidate distance peer
+        set arrival [get_property [get_pins "[$peer getName]/CLK"] arrival_max_rise]
+        if {$arrival < $earliest} {
+            set earliest $arrival
             set nearest $peer
+            set best $distance
         }
     }
     set clock_net [[$nearest findITerm CLK] getNet]
@@ -290,8 +319,14 @@ foreach entry $new_flops {
     foreach net [list $clock_net $scan_net [[$nearest findITerm SE] getNet] [[$inst findITerm QN] getNet]] {
         lappend changed_nets [$net getName]
     }
-    puts $log "[$inst getName]: clock [$clock_net getName], in the chain ahead of [$nearest getName], [format %.1f [microns $best]] um away"
+    puts $log "[$inst getName]: $clock, leaf [$clock_net getName] (late fast arrival [format %.1f $earliest] ps), in the chain ahead of [$nearest getName], [format %.1f [microns $best]] um from its first place"
+    $inst setLocation {*}[$nearest getLocation]
+    lappend flops_placed $inst
 }
+
+# the cone gates follow their flops
+settle [lmap inst $added { if {$inst ni $input_buffers && $inst ni $flops_placed} { set inst } else continue }] \
+    [concat $input_buffers $flops_placed]
 
 # room for the new cells: fillers under and beside their first places go
 set filler_removed 0
