@@ -1,7 +1,31 @@
 diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -104,7 +104,8 @@
+@@ -88,9 +88,22 @@
+   // clocks
+   real core_period_ns = 0.9;
+ 
++  // While core_clock_held is set, the core clock stays low for whole periods, and the edge grid
++  // of core_edge_after moves on by one period for each rising edge left out.
++  bit core_clock_held = 1'b0;
++  real edge_zero_ns = -1.0;
++
+   initial begin
+     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.9;
+-    forever #(core_period_ns * 0.5 * 1ns) clk_core = ~clk_core;
++    forever begin
++      #(core_period_ns * 0.5 * 1ns);
++      if (clk_core || !core_clock_held) begin
++        clk_core = ~clk_core;
++      end else begin
++        #(core_period_ns * 0.5 * 1ns);
++        edge_zero_ns += core_period_ns;
++      end
++    end
+   end
+ 
+   always #(5ns) clk_apb = ~clk_apb;
+@@ -104,7 +117,8 @@
  
    // run state
    string test_name = "";
@@ -11,7 +35,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    int error_count = 0;
    int lanes = 0;
    int sweep_cycles = 0;
-@@ -170,6 +171,18 @@
+@@ -170,6 +184,17 @@
    // idle spell, watched by the probes bound below
    bit idle_check = 1'b0;
  
@@ -22,7 +46,6 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +
 +  // time of the last clk_apb edge and of core edge 0
 +  real apb_edge_ns = 0.0;
-+  real edge_zero_ns = -1.0;
 +
 +  always @(posedge clk_apb) apb_edge_ns = $realtime / 1ns;
 +  always @(posedge clk_core) if (edge_count == 0) edge_zero_ns = $realtime / 1ns;
@@ -30,7 +53,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // failures
    task automatic fail(input string message);
      error_count++;
-@@ -196,6 +209,11 @@
+@@ -196,6 +221,11 @@
      endcase
    endfunction
  
@@ -42,7 +65,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // sweep schedule
    function automatic int segment_last(input int count, input int segment);
      int last;
-@@ -234,6 +252,8 @@
+@@ -234,6 +264,8 @@
      for (int r = 0; r < EAST_DEPTH; r++) east_mem[r] = EAST_END;
      $readmemh(west_name, west_mem);
      $readmemh(east_name, east_mem);
@@ -51,7 +74,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      while (beat_total < WEST_DEPTH && west_mem[beat_total] !== WEST_END) beat_total++;
      while (file_record_total < EAST_DEPTH && east_mem[file_record_total] !== EAST_END) file_record_total++;
      if (beat_total == 0) fail($sformatf("%s holds no beats", west_name));
-@@ -293,6 +313,18 @@
+@@ -293,6 +325,18 @@
        tile_phase[j] = -1;
        if (count <= 256 && tile_last_beat[j] - tile_first_beat[j] != count + 64)
          fail($sformatf("tile %0d of the stream has %0d beats, not %0d", tile_number[j], tile_last_beat[j] - tile_first_beat[j] + 1, count + 65));
@@ -70,7 +93,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        if (count >= 1 && count <= 256) begin
          if (pointer < file_record_total && int'(east_mem[pointer][319:304]) == tile_number[j]) begin
            for (int r = 0; r < count; r++) begin
-@@ -336,6 +368,12 @@
+@@ -336,6 +380,12 @@
        end
      end
  
@@ -83,7 +106,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      record_total = 0;
      for (int j = 0; j < tile_total; j++) begin
        int first;
-@@ -381,7 +419,10 @@
+@@ -381,7 +431,10 @@
        end else begin
          if (first_accept_edge < 0) first_accept_edge = edge_count;
          while (monitor_tile + 1 < tile_total && beats_accepted > tile_last_beat[monitor_tile]) monitor_tile++;
@@ -95,7 +118,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
          if (west_data !== west_mem[beats_accepted]) fail($sformatf("beat %0d was accepted as %064h, the stream holds %064h", beats_accepted, west_data, west_mem[beats_accepted]));
          if (beats_accepted == tile_last_beat[monitor_tile] && tile_count[monitor_tile] <= 256) schedule_tile(monitor_tile, edge_count);
        end
-@@ -401,6 +442,7 @@
+@@ -401,6 +454,7 @@
      r = position - tile_first_record[j];
      gaussian = tile_count[j] - 1 - r;
      expected = east_mem[expected_record[position]];
@@ -103,7 +126,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (east_data[319:304] !== expected[319:304])
        fail($sformatf("record %0d: tile number %0d, expected %0d", position, east_data[319:304], expected[319:304]));
      if (east_data[303:288] !== expected[303:288])
-@@ -630,6 +672,7 @@
+@@ -630,6 +684,7 @@
      core_resets++;
      last_core_reset_edge = edge_count;
      records_at_reset = records_seen;
@@ -111,7 +134,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      chain_valid = 1'b0;
      for (int j = 0; j < tile_total; j++) begin
        if (tile_records[j] > 0 && beats_accepted > tile_first_beat[j] && records_seen < tile_first_record[j] + tile_records[j])
-@@ -784,6 +827,7 @@
+@@ -784,6 +839,7 @@
      if (data < with_records || data > with_records + without_records)
        fail($sformatf("TILES reads %0d, expected %0d tiles with records and at most %0d more without", data, with_records, without_records));
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS at the end");
@@ -119,7 +142,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    endtask
  
    task automatic enable_core();
-@@ -939,7 +983,7 @@
+@@ -939,7 +995,7 @@
      expect_read(ADDR_ID, ID_VALUE, '1, "ID");
      expect_read(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL");
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS");
@@ -128,7 +151,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      expect_read(ADDR_TILES, 32'h0, '1, "TILES");
      expect_read(ADDR_RECORDS, 32'h0, '1, "RECORDS");
      expect_read(ADDR_LANES, lanes, '1, "LANES");
-@@ -997,13 +1041,14 @@
+@@ -997,13 +1053,14 @@
      // count_over and its clear
      count_over = 1'b0;
      for (int j = 0; j < tile_total; j++) if (tile_count[j] > 256) count_over = 1'b1;
@@ -146,7 +169,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
  
      // A STATUS read whose core reset comes after the setup phase ends with apb_pslverr once
      // the core is seen in reset, and an ID read right behind it takes its two cycles.
-@@ -1017,6 +1062,7 @@
+@@ -1017,6 +1074,7 @@
          core_resets++;
          last_core_reset_edge = edge_count;
          records_at_reset = records_seen;
@@ -154,7 +177,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        end
      join
      if (slverr !== 1'b1) fail($sformatf("read of STATUS caught by a core reset completed with apb_pslverr = %b", slverr));
-@@ -1039,14 +1085,31 @@
+@@ -1039,14 +1097,31 @@
      repeat (40) @(posedge clk_core);
      repeat (5) @(posedge clk_apb);
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS after core reset");
@@ -187,7 +210,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      check_counters();
      $display("FIGURE ideal_cycles %0d", ideal_cycles());
      $display("FIGURE cycles %0d", last_record_edge - first_accept_edge);
-@@ -1060,11 +1123,221 @@
+@@ -1060,11 +1135,237 @@
      check_counters();
    endtask
  
@@ -209,6 +232,22 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +
 +  task automatic clear_error(input logic [31:0] data, input string what);
 +    expect_write(ADDR_ERROR, data, 1'b0, what);
++    error_expected = error_expected & ~data[1:0];
++  endtask
++
++  // A clear whose request the core takes only after its clock has been held low through five
++  // clk_apb edges: the clocks are asynchronous, so the clear registers must keep the write data
++  // until the core has taken the request, not for one clk_apb cycle only.
++  task automatic clear_error_held(input logic [31:0] data, input string what);
++    fork
++      expect_write(ADDR_ERROR, data, 1'b0, what);
++      begin
++        @(posedge clk_apb);
++        core_clock_held = 1'b1;
++        repeat (5) @(posedge clk_apb);
++        core_clock_held = 1'b0;
++      end
++    join
 +    error_expected = error_expected & ~data[1:0];
 +  endtask
 +
@@ -338,8 +377,8 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    send_tile(5);
 +    wait_tile(5);
 +    check_error(2'b10, "ERROR after the overflow tile");
-+    clear_error(32'h3, "ERROR, 3");
-+    check_error(2'b00, "ERROR after writing 3");
++    clear_error_held(32'h3, "ERROR, 3, with the core clock held");
++    check_error(2'b00, "ERROR after writing 3 with the core clock held");
 +
 +    // Reads place the core edge that takes a request: a read taken at or before the set edge
 +    // returns 0. Writes of 2 then meet the set one edge before, at and one edge after that edge.
@@ -410,7 +449,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (!$value$plusargs("test=%s", test_name)) begin
        $display("BENCH FAIL no +test=NAME given");
        $fatal(1, "no test");
-@@ -1115,6 +1388,7 @@
+@@ -1115,6 +1416,7 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "apb": run_apb();
