@@ -85,7 +85,18 @@ $(eval $(call eco_stage,1_patch,eco_patch,$(ECO_DIR)/start.ok $(ECO_PATCH) const
 
 $(eval $(call eco_stage,15_fill,eco_route,$(ECO_DIR)/1_patch.odb))
 $(eval $(call eco_stage,final,final,$(ECO_DIR)/15_fill.odb constraints/bru_func.sdc))
-$(eval $(call eco_stage,final_shift,shift_report,$(ECO_DIR)/final.odb constraints/bru_shift.sdc))
+
+# shift-mode hold, one corner a session
+define eco_shift_stage
+$(ECO_DIR)/final_shift_$(1).sum: flow/eco_shift_report.tcl flow/settings.tcl flow/platform.tcl $(ECO_DIR)/final.odb constraints/bru_shift.sdc FORCE
+	$$(call content_hash,VARIANT=$(VARIANT) LANES=$(LANES))
+
+$(ECO_DIR)/reports/shift_hold_ends_$(1).rpt: $(ECO_DIR)/final_shift_$(1).sum
+	FLOW_DIR=$(ECO_DIR) SHIFT_CORNER=$(1) $$(PNR_RUN) flow/eco_shift_report.tcl > $(ECO_DIR)/final_shift_$(1).log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/final_shift_$(1).log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call eco_shift_stage,$(corner))))
+ECO_SHIFT_REPORTS := $(ECO_DIR)/reports/shift_hold_ends_slow.rpt $(ECO_DIR)/reports/shift_hold_ends_fast.rpt
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb ;
 
@@ -97,7 +108,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/stream.py flow/stream_inputs.tcl
 eco-patch: $(ECO_DIR)/1_patch.odb
 eco-route: $(ECO_DIR)/15_fill.odb
 eco-final: $(ECO_DIR)/final.odb
-eco-layout: $(ECO_DIR)/final.gds $(ECO_DIR)/final_shift.odb
+eco-layout: $(ECO_DIR)/final.gds $(ECO_SHIFT_REPORTS)
 
 # Checks of the ECO layouts: equivalence of the ECO netlist against the patched RTL, the scan
 # shift simulation of its chains, and the project's own layout checks. The hold-cell limit of the
@@ -111,12 +122,21 @@ eco-equiv: EQUIV_SOURCES = $(ECO_SRC)/files.f
 eco-equiv: $(ECO_DIR)/final.odb
 	$(call equiv_prove,$(ECO_DIR)/final.v,$(ECO_BUILD)/equiv/$(VARIANT),$(ECO_SYNTH_DIR)/stages)
 
+# The three new flops of ERROR bit 1 (eco/new_flops.txt) join the chains after stitching, so the
+# trace checks each chain's stitched share plus the new flops on it, and the spread within 5%.
+# The names must agree with the ECO stage's own report.
+ECO_NEW_FLOPS := eco/new_flops.txt
+
 eco-scan-shift: $(ECO_DIR)/final.odb
+	@sed -n 's/^new flop \(.*\) (.*)$$/\1/p' $(ECO_DIR)/reports/eco_patch.rpt | sort > $(ECO_DIR)/new_flops.txt
+	@sort $(ECO_NEW_FLOPS) | diff $(ECO_DIR)/new_flops.txt - \
+	    || { echo "the ECO stage's new flops differ from $(ECO_NEW_FLOPS)"; exit 1; }
 	@$(MAKE) --no-print-directory eco-scan-shift-only
 
 # the same on the netlist as it stands, with no stage redone
 eco-scan-shift-only:
-	@$(MAKE) --no-print-directory scan-shift-only SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_BUILD=$(ECO_BUILD)/scan/$(VARIANT)
+	@$(MAKE) --no-print-directory scan-shift-only SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_BUILD=$(ECO_BUILD)/scan/$(VARIANT) \
+	    SCAN_TRACE_ARGS="--added $(ECO_NEW_FLOPS)"
 
 eco-check-layout:
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/base/final.def --settings flow/settings.tcl --variant base --lanes $(LANES)
@@ -135,7 +155,7 @@ eco-handoff: $(ECO_DIR)/final.gds
 	@$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR) HANDOFF_DIR=$(ECO_BUILD)/handoff/$(VARIANT)
 
 # the layout reports and logs of one ECO layout, held to signoff/pending as the release's are
-eco-check-results: $(ECO_DIR)/final.odb
+eco-check-results: $(ECO_DIR)/final.odb $(ECO_SHIFT_REPORTS)
 	$(PYTHON) scripts/check_layout_results.py --flow-dir $(ECO_DIR) --eco-start $(START_DIR) --name bru-eco1 \
 	    --variant $(VARIANT) --pending signoff/pending
 

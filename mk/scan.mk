@@ -3,6 +3,8 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_TOP     := bru_scan_tb
 SCAN_BENCH   := tests/scan/bru_scan_tb.sv
 SCAN_LOG     := $(SCAN_BUILD)/scan_shift.log
+# more options of the chain trace, such as --added N for flops that an ECO put into the chains
+SCAN_TRACE_ARGS ?=
 
 # the kit models one threshold flavour, and the trace writes wrappers for the others
 SCAN_CELLS  := $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
@@ -20,7 +22,7 @@ scan-shift: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_BENCH)
 # the same on the netlist as it stands, with no layout stage redone
 scan-shift-only:
 	@mkdir -p $(SCAN_BUILD)
-	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --models $(SCAN_CELLS) $(SCAN_MACROS) \
+	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) $(SCAN_TRACE_ARGS) --models $(SCAN_CELLS) $(SCAN_MACROS) \
 	  --include $(SCAN_BUILD)/scan_chains.svh --wrappers $(SCAN_BUILD)/flavours.v --report $(SCAN_BUILD)/chains.txt \
 	  > $(SCAN_BUILD)/trace.log 2>&1 || { tail -20 $(SCAN_BUILD)/trace.log; exit 1; }
 	$(SIM) --threads $(SIM_THREADS) -nospecify --top $(SCAN_TOP) +incdir+$(SCAN_BUILD) \

@@ -6,20 +6,10 @@ Every finding fails unless a pending row covers it: a sign-off key NAME:CHECK or
 A figure that can't be read fails, and so does an own row that covers nothing.
 
 With --eco-start, FLOW_DIR holds an ECO's stages on a routed start layout (1_patch, 15_fill,
-final, final_shift): the router figures come from the ECO's detailed route and final check, the
-overflow from the ECO's incremental global route, and the power-grid check from the start layout's
-folder, since the ECO keeps the grid.
-
-    layout-setup-slack            negative setup slack at SS or FF, functional mode
-    layout-hold-slack             negative hold slack at SS or FF, functional mode
-    layout-shift-hold-slack       negative hold slack at SS or FF, shift mode
-    layout-router-drc             router markers after detailed routing or in the final check
-    layout-unrouted-nets          signal nets of two or more pins without wires in the final DEF
-    layout-route-overflow         global-route overflow
-    layout-macro-placement        a macro unplaced, turned, outside the core or overlapping an instance
-    layout-supply-pins            a supply net not in one piece, or supply pins left off their net
-    layout-unmatched-constraints  a constraint that names an object the design doesn't have
-    layout-electrical             pins over a slew, capacitance or fanout limit in the final report
+final, final_shift_slow, final_shift_fast): the router figures come from the ECO's detailed route
+and final check, the overflow from the ECO's incremental global route, the shift-mode hold from
+one session a corner, and the power-grid check from the start layout's folder, since the ECO
+keeps the grid.
 """
 
 import argparse
@@ -140,6 +130,15 @@ def check_corners(reports, kind, mode, own, prefix, summary, delay, report, find
         if worst[corner] < 0:
             findings.append(Finding(own, "slack", f"{kind}/{mode}/{tag}",
                                     f"{kind} slack {worst[corner]:.2f} ps at {tag} in {mode} mode in {path}"))
+        # a session of its own for each corner writes a summary of its own
+        if "{corner}" in summary:
+            path = os.path.join(reports, summary.format(corner=corner))
+            overall = summary_slack(path, delay)
+            if abs(overall - worst[corner]) > 0.015:
+                raise Unreadable(f"{path} gives {kind} slack {overall:.2f} ps, the endpoint report "
+                                 f"{worst[corner]:.2f} ps")
+    if "{corner}" in summary:
+        return
     summary = os.path.join(reports, summary)
     overall = summary_slack(summary, delay)
     if abs(overall - min(worst.values())) > 0.015:
@@ -147,13 +146,13 @@ def check_corners(reports, kind, mode, own, prefix, summary, delay, report, find
                          f"{min(worst.values()):.2f} ps")
 
 
-def check_timing(reports, report, findings):
+def check_timing(reports, report, findings, eco=False):
     check_corners(reports, "setup", "func", "layout-setup-slack", "final_setup_ends", "final_wns.rpt", "max",
                   report, findings)
     check_corners(reports, "hold", "func", "layout-hold-slack", "final_hold_ends", "final_wns.rpt", "min",
                   report, findings)
-    check_corners(reports, "hold", "shift", "layout-shift-hold-slack", "shift_hold_ends", "shift_hold.rpt",
-                  "min", report, findings)
+    check_corners(reports, "hold", "shift", "layout-shift-hold-slack", "shift_hold_ends",
+                  "shift_hold_{corner}.rpt" if eco else "shift_hold.rpt", "min", report, findings)
 
 
 # design rules
@@ -402,7 +401,7 @@ def check_power_grid(flow_dir, report, findings):
 
 
 def check_constraints(flow_dir, report, findings, eco=False):
-    stages = (("final", "func"), ("final_shift", "shift")) if eco else \
+    stages = (("final", "func"), ("final_shift_slow", "shift"), ("final_shift_fast", "shift")) if eco else \
         (("final", "func"), ("13_shift_repair", "shift"), ("final_shift", "shift"))
     for stage, mode in stages:
         path = os.path.join(flow_dir, stage + ".log")
@@ -437,7 +436,7 @@ def main():
     findings = []
     errors = []
     checks = (
-        lambda: check_timing(reports, report, findings),
+        lambda: check_timing(reports, report, findings, eco),
         lambda: check_electrical(reports, report, findings),
         lambda: check_router(options.flow_dir, reports, report, findings, eco),
         (lambda: check_eco_overflow(options.flow_dir, report, findings)) if eco else

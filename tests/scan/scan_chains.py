@@ -174,6 +174,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--tolerance", type=float, default=5.0, help="percent")
+    parser.add_argument("--added", help="file naming the flops put into the chains after stitching, "
+                        "as by an ECO, one a line")
     parser.add_argument("--include", required=True, help="chain table for the bench")
     parser.add_argument("--wrappers", required=True, help="flavour wrappers for the bench")
     parser.add_argument("--report", required=True)
@@ -209,12 +211,24 @@ def main():
         missing = [flop for flop in scan_flops if flop not in owners]
         if missing:
             errors.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
-    # the stitching gives chain n the flops from n * count / chains up to the next chain's first
+    # the stitching gives chain n the flops from n * count / chains up to the next chain's first;
+    # flops added later lengthen the chains they join by one each
     lengths = [len(result["flops"]) for result in chains if result is not None]
+    added = set()
+    if arguments.added:
+        with open(arguments.added) as names:
+            added = {line.strip().lstrip("\\") for line in names if line.strip()}
+    stitched = count - len(added)
+    for name in sorted(added - {flop.lstrip("\\") for flop in owners}):
+        errors.append(f"added flop {name} is on no chain")
     for chain, result in enumerate(chains):
-        share = (chain + 1) * count // arguments.chains - chain * count // arguments.chains
-        if result is not None and len(result["flops"]) != share:
-            errors.append(f"chain {chain} has {len(result['flops'])} flops, expected {share} of {count}")
+        share = (chain + 1) * stitched // arguments.chains - chain * stitched // arguments.chains
+        if result is None:
+            continue
+        joined = sum(1 for flop in result["flops"] if flop.lstrip("\\") in added)
+        if len(result["flops"]) - joined != share:
+            errors.append(f"chain {chain} has {len(result['flops'])} flops, {joined} of them added, "
+                          f"expected {share} of {stitched} stitched and the added ones")
     if lengths and min(lengths) > 0:
         spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths)
         if spread > arguments.tolerance:
