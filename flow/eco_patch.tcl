@@ -264,11 +264,11 @@ set input_buffers [lmap inst $added { if {[string match eco1_input_* [$inst getN
 settle [lmap inst $added { if {$inst ni $input_buffers} { set inst } else continue }] $input_buffers
 
 # clock, scan enable, chain and place of each new flop
-# The reach is 60 um on the core clock. On the APB clock, whose 10 ns period leaves several ns of
-# setup slack anywhere in the unit, it is the whole unit: a path from an APB input has no launch
-# leaf in the tree to cancel its capture leaf's latency, so its hold margin comes from the
-# earliest leaf that the unit has.
-# Of the flops on its clock in the same unit within reach of its first place, the one whose clock
+# The candidates are the flops on its clock in the same unit, or any flop of a small clock domain
+# (scripts/eco_cones.py), within reach of its first place: 60 um on the core clock, and the whole
+# die on the APB clock, whose 10 ns period leaves several ns of setup slack anywhere. A path from
+# an APB input has no launch leaf in the tree to cancel its capture leaf's latency, so its hold
+# margin comes from the earliest leaf that the domain has. Of the candidates, the one whose clock
 # pin arrives first at the fast corner on the late side, where a hold check takes its capture
 # edge, lends the new flop its leaf, scan enable and place in the chain, and the new flop is put
 # beside it, among the sinks of its leaf, so that its own clock wire stays short. The new paths
@@ -327,6 +327,51 @@ foreach entry $new_flops {
 # the cone gates follow their flops
 settle [lmap inst $added { if {$inst ni $input_buffers && $inst ni $flops_placed} { set inst } else continue }] \
     [concat $input_buffers $flops_placed]
+
+# Repair of the new nets with new buffers only: a new net with loads more than 120 um from its
+# driver, as when a flop takes an APB leaf far from its cone, gets one buffer halfway to them,
+# which drives those loads, so that the cone's x1 gates keep within the slew limit.
+set repair_reach [dbu 120.0]
+set repair_count 0
+foreach net [$block getNets] {
+    if {![string match eco1_net_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [centre $driver] dx dy
+    set far {}
+    foreach sink [loads $net] {
+        lassign [centre [$sink getInst]] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > $repair_reach} {
+            lappend far $sink
+        }
+    }
+    if {![llength $far]} continue
+    set xs {}
+    set ys {}
+    foreach sink $far {
+        lassign [centre [$sink getInst]] lx ly
+        lappend xs $lx
+        lappend ys $ly
+    }
+    set fx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set fy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set buffer [new_inst BUFx4_ASAP7_75t_R]
+    $buffer rename "eco1_repair_[incr repair_count]"
+    $buffer setLocation [expr {round(($dx + $fx) / 2.0)}] [expr {round(($dy + $fy) / 2.0)}]
+    [$buffer findITerm A] connect $net
+    set far_net [new_net]
+    [$buffer findITerm Y] connect $far_net
+    foreach sink $far {
+        $sink disconnect
+        $sink connect $far_net
+    }
+    puts $log "repair buffer [$buffer getName] on [$net getName] from [$driver getName], [llength $far] loads beyond [format %.0f [microns $repair_reach]] um"
+}
 
 # room for the new cells: fillers under and beside their first places go
 set filler_removed 0

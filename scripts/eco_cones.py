@@ -15,6 +15,8 @@ import re
 import sys
 from collections import defaultdict
 
+SMALL_DOMAIN = 500
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s*|[^\s()]+(?:\s*\[\d+\])?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([\w\s,]+?);", re.M)
@@ -240,8 +242,11 @@ def main():
         clock_net = pins["CLK"]
         peers = sorted(register_name(load) for load, pin in patched.loads[clock_net]
                        if pin == "CLK" and load != name and register_name(load) in release.registers)
+        # a small clock domain (the APB side has 57 flops) lends any of its leaves; on a large one
+        # the candidates are the flops of the same unit
         prefix = register.rsplit(".", 1)[0] + "."
-        peers = [peer for peer in peers if peer.startswith(prefix)] or peers
+        if len(peers) > SMALL_DOMAIN:
+            peers = [peer for peer in peers if peer.startswith(prefix)] or peers
         peers = [release.registers[peer] for peer in peers]
         flops.append({"register": register, "instance": name, "master": master, "new": register in added,
                       "pins": data_pins, "output": {pin: net for pin, net in pins.items() if pin in OUTPUT_PINS},
