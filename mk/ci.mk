@@ -4,9 +4,11 @@ SIGNOFF_JOBS ?= 4
 LAYOUT_DEF    = $(BUILD)/flow/$(VARIANT)/final.def
 
 # steps in order; the flow's checks are not run again once the flow itself has failed
-CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle bench-reset xcheck signoff-function
+CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle bench-reset xcheck signoff-function \
+                eco-model-test eco-bench eco-bench-idle eco-bench-reset eco-function
 CI_FLOW      := final
-CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv
+CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv \
+                eco-layout-base eco-equiv eco-scan-shift
 CI_STEPS     := $(CI_TESTS) $(CI_FLOW) $(CI_AFTER)
 
 .PHONY: test ci signoff-function check-outline check-slvt
@@ -16,6 +18,16 @@ test: $(CI_STEPS)
 # lock, design description, testbench, coverage and mutants, with an output folder of their own
 signoff-function:
 	$(SIGNOFF) run signoff/bru.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff-function
+
+# the same function checks of release 1.2, on the patched copy that make applies eco/ to
+eco-function: $(ECO_SRC)/files.f
+	$(SIGNOFF) run signoff/bru_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco-function
+
+# functional ECO 1 on the base floorplan's routed layout, after the start comparison; the ECO
+# netlist's equivalence with the patched RTL and its scan shift follow as steps of their own
+.PHONY: eco-function eco-layout-base
+eco-layout-base:
+	$(MAKE) VARIANT=base eco-final
 
 # outline and pins of the routed design against the flow's settings
 check-outline: $(CI_FLOW)
