@@ -124,13 +124,17 @@ check-floorplan: $(FLOW_DIR)/9_placed.odb
 early: $(FLOW_DIR)/9_placed.odb
 	signoff run signoff/bru.toml -D variant=$(VARIANT) --early $(FLOW_DIR)/placed.def
 
-# Full build from a clean checkout: synthesis and layout of both floorplans to GDS, the whole
-# sign-off of each, and the project's own checks of the layouts. It runs in the checkout itself and
-# refuses one with changes, so that its figures belong to one commit. Thread counts are pinned, so
-# that a run reproduces the figures in runs/signoff.csv. RECORD names the floorplans whose figures
-# the run writes to runs/signoff.csv (for example RECORD=north); the others are compared with it.
-# RELEASE=1 runs both at the release bars. The hand-off views are written and read back first, and
-# the planted faults of the sign-off configuration damage copies of them.
+# Full build of release 1.2 from a clean checkout: synthesis and layout of both release 1.1
+# floorplans (the start layouts of functional ECO 1), their comparison with the start checksums,
+# the ECO on each, the hand-off views of the ECO layouts written and read back, the whole sign-off
+# of each ECO layout with signoff/bru_eco1.toml, and the project's own checks: the layout checks,
+# equivalence of each ECO netlist against the patched RTL and the scan shift simulation of each. It
+# runs in the checkout itself and refuses one with changes, so that its figures belong to one
+# commit. Thread counts are pinned, so that a run reproduces the figures in runs/signoff.csv.
+# RECORD names the floorplans whose figures the run writes to runs/signoff.csv (for example
+# RECORD=north); the others are compared with it. RELEASE=1 runs both at the release bars. The
+# planted faults of the sign-off configuration damage copies of the hand-off views and layouts.
+# Release 1.1 and 1.0 are rebuilt by the same target from their own commits.
 SIGNOFF_RUN_JOBS ?= 4
 RECORD ?=
 RELEASE ?=
@@ -138,22 +142,37 @@ RELEASE ?=
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "make signoff: the checkout has changes"; git status --short; exit 1; }
 	@mkdir -p $(BUILD) && git rev-parse HEAD > $(BUILD)/signoff-commit.txt
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/north
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/north $(BUILD)/eco1
 	$(MAKE) LANES=$(LANES) synth
+	$(MAKE) -j 2 LANES=$(LANES) signoff-start-base signoff-start-north
+	$(MAKE) LANES=$(LANES) eco-synth eco-cones
 	$(MAKE) -j 2 LANES=$(LANES) signoff-build-base signoff-build-north
-	$(MAKE) -j 2 LANES=$(LANES) signoff-run-base signoff-run-north
-	$(MAKE) LANES=$(LANES) check-layout
-	@echo "make signoff: both floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
+	$(MAKE) -j 4 LANES=$(LANES) signoff-run-base signoff-run-north signoff-own-base signoff-own-north
+	$(MAKE) LANES=$(LANES) eco-check-layout
+	@echo "make signoff: both ECO 1 floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
 
-# one floorplan's layout and then its hand-off views; the two floorplans side by side
-signoff-build-%:
+# one floorplan's start layout, its comparison with the start checksums, the ECO on it and the
+# hand-off views of the result; the two floorplans side by side
+signoff-start-%:
 	$(MAKE) LANES=$(LANES) VARIANT=$* layout > $(BUILD)/layout-$*.log 2>&1 || { tail -30 $(BUILD)/layout-$*.log; exit 1; }
-	$(MAKE) LANES=$(LANES) VARIANT=$* handoff > $(BUILD)/handoff-$*.log 2>&1 || { tail -30 $(BUILD)/handoff-$*.log; exit 1; }
+
+signoff-build-%:
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco-start > $(BUILD)/eco-start-$*.log 2>&1 || { tail -30 $(BUILD)/eco-start-$*.log; exit 1; }
+	@cat $(BUILD)/eco-start-$*.log
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco-layout > $(BUILD)/eco-layout-$*.log 2>&1 || { tail -30 $(BUILD)/eco-layout-$*.log; exit 1; }
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco-handoff > $(BUILD)/handoff-$*.log 2>&1 || { tail -30 $(BUILD)/handoff-$*.log; exit 1; }
 	@tail -3 $(BUILD)/handoff-$*.log
 
 signoff-run-%:
-	$(SIGNOFF) run signoff/bru.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
-	    --out $(BUILD)/signoff/bru-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
+	$(SIGNOFF) run signoff/bru_eco1.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
+	    --out $(BUILD)/signoff/bru-eco1-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
+
+# equivalence and scan shift of one ECO layout, beside its sign-off run
+signoff-own-%:
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco-equiv > $(BUILD)/eco-equiv-$*.log 2>&1 || { tail -30 $(BUILD)/eco-equiv-$*.log; exit 1; }
+	@tail -3 $(BUILD)/eco-equiv-$*.log
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco-scan-shift > $(BUILD)/eco-scan-$*.log 2>&1 || { tail -30 $(BUILD)/eco-scan-$*.log; exit 1; }
+	@tail -4 $(BUILD)/eco-scan-$*.log
 
 # the project's own checks of both routed layouts; no more hold cells than release 1.0's signed-off
 # layouts had (run release-3)
