@@ -2,6 +2,7 @@
 """Draw the floorplan of a placed or routed DEF: outlines, macros, standard cells and pins."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -19,6 +20,7 @@ CELL_COLOR = "#a8a8a8"
 CORE_COLOR = "#505050"
 DIE_COLOR = "#000000"
 PIN_COLOR = "#e0102f"
+MARK_COLOR = "#d0001c"
 TEXT_COLOR = "#000000"
 
 # KLayout's stock dither patterns and line styles
@@ -91,8 +93,8 @@ def read_def(path):
 def component(words):
     for index, word in enumerate(words):
         if word in ("PLACED", "FIXED", "COVER"):
-            return words[2], int(words[index + 2]), int(words[index + 3]), words[index + 5]
-    return words[2], None, None, None
+            return words[1], words[2], int(words[index + 2]), int(words[index + 3]), words[index + 5]
+    return words[1], words[2], None, None, None
 
 
 def pin(words):
@@ -116,6 +118,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs that give the sites, cells and macros")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--mark", nargs="+", default=[],
+                        help="instance name patterns drawn as marks over the rest, such as an ECO's cells")
+    parser.add_argument("--mark-label", default="marked cells")
     options = parser.parse_args()
 
     sizes = read_sizes(options.lef)
@@ -133,6 +138,7 @@ def main():
     die_layer = layout.layer(11, 0)
     pin_layer = layout.layer(12, 0)
     text_layer = layout.layer(13, 0)
+    mark_layer = layout.layer(14, 0)
 
     # outlines
     core = db.Box()
@@ -145,7 +151,9 @@ def main():
     # macros and standard cells
     cells = db.Region()
     missing = set()
-    for master, x, y, orientation in design["components"]:
+    marked = 0
+    mark_half = die.width() // 300
+    for name, master, x, y, orientation in design["components"]:
         if x is None or FILL_AND_TAP.match(master):
             continue
         if master not in sizes:
@@ -159,6 +167,14 @@ def main():
             top.shapes(macro_layers[master]).insert(box)
         else:
             cells.insert(box)
+        # a cell is far below a pixel, so a marked one is drawn as a square of fixed size
+        if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in options.mark):
+            centre = box.center()
+            top.shapes(mark_layer).insert(db.Box(centre.x - mark_half, centre.y - mark_half,
+                                                 centre.x + mark_half, centre.y + mark_half))
+            marked += 1
+    if options.mark and not marked:
+        sys.exit(f"floorplan_picture: no instance matches {options.mark}")
     if missing:
         sys.exit(f"floorplan_picture: no LEF size for {sorted(missing)}")
     top.shapes(cell_layer).insert(cells.merged())
@@ -189,6 +205,8 @@ def main():
     # legend below the die
     entries = [(macro_layers[master], label) for master, (color, label) in MACROS.items()]
     entries.append((cell_layer, "standard cells"))
+    if options.mark:
+        entries.append((mark_layer, f"{options.mark_label} ({marked})"))
     entries.append((pin_layer, "pins " + ", ".join(f"{side} {count}" for side, count in sides.items())))
     font = db.TextGenerator.default_generator()
     text_height = die.width() / dbu / 80
@@ -210,6 +228,7 @@ def main():
         (die_layer, DIE_COLOR, DIE_COLOR, HOLLOW, 2, 0),
         (pin_layer, PIN_COLOR, PIN_COLOR, SOLID, 1, 0),
         (text_layer, TEXT_COLOR, TEXT_COLOR, SOLID, 1, 0),
+        (mark_layer, MARK_COLOR, MARK_COLOR, SOLID, 1, 0),
     ]
 
     # picture

@@ -163,3 +163,22 @@ eco-check-results: $(ECO_DIR)/final.odb $(ECO_SHIFT_REPORTS)
 .PHONY: eco-handoff-pins
 eco-handoff-pins: scripts/compare_pins.py
 	$(PYTHON) scripts/compare_pins.py $(ECO_BUILD)/base/final.def $(ECO_BUILD)/north/final.def --out runs/pins_base_north.rst
+
+# slack of the paths into and out of the new and changed registers, for the run record
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/final.odb
+	for corner in slow fast; do \
+	  FLOW_DIR=$(ECO_DIR) PATHS_CORNER=$$corner $(PNR_RUN) flow/eco_paths.tcl > $(ECO_DIR)/eco_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_paths_$$corner.log; exit 1; }; \
+	  cat $(ECO_DIR)/reports/eco_paths_$$corner.rpt; done
+
+# floorplan picture of an ECO layout with its new cells marked
+ECO_MARKS := 'eco1_*' $(foreach flop,$(shell sed 's/\$$.*//' $(ECO_NEW_FLOPS)),'$(flop)$$*')
+
+.PHONY: eco-picture
+eco-picture: runs/bru_eco1_$(VARIANT).png
+
+runs/bru_eco1_$(VARIANT).png: $(ECO_DIR)/final.odb flow/floorplan_picture.py flow/stream_inputs.tcl flow/platform.tcl
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(ECO_DIR)/final.def --lef $(filter %.lef,$(STREAM_INPUTS)) --out $@ \
+	    --mark $(ECO_MARKS) --mark-label "ECO 1 cells" > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@cat $(ECO_DIR)/picture.log
