@@ -142,7 +142,8 @@ Run ``not_finite`` takes its tiles in this order:
      - 2, then 3, then 1 after a write of 2 and 0 after a write of 1
    * - 135
      - a conic-a sum that overflows from finite inputs
-     - 2, then 0 after a write of 3
+     - 2, then 0 after a write of 3 during which the core clock is held low through five
+       ``clk_apb`` edges
    * - 136 to 140
      - one Gaussian with an infinite color each, read trials
      - the core edge that takes a request is found
@@ -162,6 +163,13 @@ Run ``not_finite`` takes its tiles in this order:
 
 The records of tiles 131, 133 and 135 are checked against the model like any other. The case
 of tile 135 is derived in the run record of the FP32 tile sums from finite inputs.
+
+The two clocks are asynchronous, so the core may take a status request many ``clk_apb`` cycles
+after it is raised. The write of 3 after tile 135 holds the core clock low from the first
+``clk_apb`` edge of the access through five more, leaving out whole core periods so that the
+bench's core-edge count stays on its grid, and the bit must still clear. The request data
+registers must therefore keep the write data until the core has taken it, and not for one
+``clk_apb`` cycle only, which every other access of the bench would allow.
 
 A set and a clear meet only if the record sets the bit at the core edge that takes the write's
 request, which the ports do not show. The run finds that edge with reads. Let P be the
@@ -210,6 +218,8 @@ Each of these checks was seen to fail on at least one planted fault of ``tests/f
      - tile 130, and every read of the ``workload`` run
    * - ``eco1_flag_without_valid``
      - the write of 2 after tile 132
+   * - ``eco1_clear_not_held``
+     - the write of 3 with the core clock held
 
 Mutant survivors
 ----------------

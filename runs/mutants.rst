@@ -1,6 +1,75 @@
 Mutant draws
 ============
 
+Draws on release 1.2 (functional ECO 1)
+---------------------------------------
+
+All four draws ran with the ECO configuration, ``signoff run signoff/bru_eco1.toml -j 3 --only
+mutants``, whose design description names the patched RTL and testbench that make writes to
+``build/eco1/src``. The default seed was drawn with ``--out build/so-eco-mutants`` and seed 17,
+not drawn before, with ``--seed 17 --out build/so-eco-mutants-17``. The first pair ran on commit
+d5a36d9 with the ECO configuration not yet committed (committed in 28bb5b9 with other faults,
+the same for this check). Its default draw failed its bar (25 of 30 caught over all modules): survivor 8 held the
+new clear register ``u_regs.status_clear_gradient`` for one ``clk_apb`` cycle only, which the
+bench could not see because its core always takes the request within a ``clk_apb`` cycle.
+Commit 833589f gives run ``not_finite`` a clear written while the core clock is held low through
+five ``clk_apb`` edges, and the planted fault ``tests/faults/eco1_clear_not_held.patch`` of the
+same change then fails it. The second pair ran on commit 833589f (no RTL change since 66fc7c4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - caught
+     - survivors
+   * - default seed, d5a36d9
+     - FAIL, 1 of 2 items, 584 s
+     - all 25 of 30, control 18 of 20 (1 more proved equivalent)
+     - 6, 8, 12, 15, 24; 90, 92
+   * - default seed, 833589f
+     - PASS, 2 of 2 items, 524 s
+     - all 26 of 30 (mutant 8 caught by ``not_finite``), control 18 of 20 (1 more proved
+       equivalent)
+     - 6, 12, 15, 24; 90, 92
+   * - seed 17, d5a36d9
+     - FAIL, 1 of 2 items, 537 s
+     - all 25 of 30 (2 more proved equivalent, 1 set aside by rule), control 19 of 20
+     - 5, 9, 11, 25, 26; 102
+   * - seed 17, 833589f
+     - FAIL, 1 of 2 items, 555 s
+     - all 25 of 30 (2 more proved equivalent, 1 set aside by rule), control 19 of 20
+     - 5, 9, 11, 25, 26; 102
+
+The default draw's survivors are those of release 1.1's default draw (6, 12, 15, 24, 90 and
+92), each argued below. No survivor of either draw lies in the new logic (the reduction's pulse,
+the sticky bit, the clear register and snapshot bit 1). The seed 17 draw misses its bar over all
+modules by one mutant, and stays a listed miss; its survivors are in release 1.1 logic:
+
+* 5: bit 28 of the zero written as an ended pixel's transmittance set, which stores about
+  2.5e-29 in place of 0; every later product with it lies far below the bench's tolerance.
+  Argued, not tested.
+* 9: ``!status_acknowledge_apb`` dropped from the launch condition of the status request data.
+  The request rises only once the acknowledge is low, and the core samples the data only when
+  the synchronized request rises, so a load while the acknowledge is still high writes the same
+  access's data. Argued as unobservable at the ports, not proved.
+* 11: the sticky bit of a forward color product's multiplier held at 1, which moves a product
+  by at most one unit in the last place, inside the bench's tolerance. Argued, not tested.
+* 25: the loader's clock gate enable held at 1. The idle test (``make bench-idle``, run in CI)
+  catches it; the sign-off's draw runs the bench alone.
+* 26: the infinity test of the forward sum's second operand in color channel 2 held false. Run
+  ``not_finite`` puts infinities in channel 0 and a NaN in channel 1 only, so no infinity reaches
+  channel 2's forward sum: a gap in the test, left open in this release.
+* 102: bit 7 of the drain counter held at 0 in its decrement. Not analysed; open.
+
+Excerpt of the second pair::
+
+  PASS  mutants      2 of 2 items passed, 524 s
+    note: survivor 6 (all): .../rtl/bru_pkg.sv:54: u_sequencer.pair_record[88] stuck at 1 in 'half[9:0] != 10'd0' ...
+  FAIL  mutants      1 of 2 items passed, 555 s
+    fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+  8,all,caught,test=not_finite,".../rtl/bru_regs.sv:204: u_regs.status_clear_gradient stuck at 0 in 'if (access == LAUNCH ..."
+
 Draws on the macro clock gating RTL
 -----------------------------------
 
