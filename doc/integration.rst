@@ -34,13 +34,18 @@ Each timing view is written in a session with its corner alone, from constraints
 driving cells, because a view written with several corners loaded takes the slow
 clock-to-output at the fast corner and hides hold misses at the top.
 
-Release 1.2 is made as a functional ECO on the routed databases of release 1.1, and its hand-off
-views will be rebuilt from the ECO layouts of both floorplans and read back with the same checks.
-The pins do not change. The pin comparison of the ECO layouts must again show the 601 west, east
-and south pins in place and the 81 north pins in order. The one port whose view changes is
+Release 1.2 is made as a functional ECO on the routed databases of release 1.1. Its hand-off
+views are rebuilt from the ECO layouts of both floorplans (``make eco-handoff VARIANT=base``,
+written to ``build/eco1/handoff/VARIANT``) and read back with the same checks: in run
+eco1-layout-1 and again in release-6 (``runs/eco1.rst``), each session compared 1,294
+functional and 1,296 shift-mode port slacks with the project's own timing of the layout, with a
+largest difference of 0.000 ps at both corners on both floorplans. The pins do not change: the
+pin comparison regenerated from the ECO layouts shows the 601 west, east and south pins in place
+and the 81 north pins in order (``runs/pins_base_north.rst``). The one port whose view changes is
 ``apb_pwdata[1]``, which drove nothing in release 1.1 and now has an input buffer under its pin,
-so the timing views will give it the capacitance and input arcs of a read input. The run that
-writes and reads back the release 1.2 views has not been made yet.
+so the timing views give it the capacitance and input arcs of a read input. Its hold slack in
+the views at the fast corner is +109.0 ps (functional) and +82.5 ps (shift) on base, and +61.7
+and +35.1 ps on north.
 
 Constraints
 -----------
