@@ -20,7 +20,8 @@ signoff-function:
 	$(SIGNOFF) run signoff/bru.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff-function
 
 # the same function checks of release 1.2, on the patched copy that make applies eco/ to
-eco-function: $(ECO_SRC)/files.f
+eco-function:
+	$(MAKE) eco-src
 	$(SIGNOFF) run signoff/bru_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco-function
 
 # functional ECO 1 on the base floorplan's routed layout, after the start comparison; the ECO
