@@ -127,17 +127,16 @@ early: $(FLOW_DIR)/9_placed.odb
 # Full build of release 1.2 from a clean checkout: synthesis and layout of both release 1.1
 # floorplans (the start layouts of functional ECO 1), their comparison with the start checksums,
 # the ECO on each, the hand-off views of the ECO layouts written and read back, the whole sign-off
-# of each ECO layout with signoff/bru_eco1.toml (one after the other), and the project's own checks:
-# the layout checks, equivalence of each ECO netlist against the patched RTL and the scan shift
-# simulation of each. It
-# runs in the checkout itself and refuses one with changes, so that its figures belong to one
+# of each ECO layout with signoff/bru_eco1.toml, and the project's own checks: the layout checks,
+# equivalence of each ECO netlist against the patched RTL and the scan shift simulation of each.
+# It runs in the checkout itself and refuses one with changes, so that its figures belong to one
 # commit. Thread counts are pinned, so that a run reproduces the figures in runs/signoff.csv.
 # RECORD names the floorplans whose figures the run writes to runs/signoff.csv (for example
 # RECORD=north); the others are compared with it. RELEASE=1 runs both at the release bars. The
 # planted faults of the sign-off configuration damage copies of the hand-off views and layouts.
-# Release 1.1 and 1.0 are rebuilt by the same target from their own commits.
-# The sign-off of an ECO layout holds about 21 GB while it compares the start and ECO layouts, so
-# the two floorplans are signed off one after the other, each with most of the machine's cores.
+# Release 1.1 and 1.0 are rebuilt by the same target from their own commits. The sign-off of an
+# ECO layout holds about 21 GB while it compares the start and ECO layouts, so the two
+# floorplans are signed off one after the other, each with most of the machine's cores.
 SIGNOFF_RUN_JOBS ?= 12
 RECORD ?=
 RELEASE ?=
