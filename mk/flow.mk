@@ -136,8 +136,8 @@ early: $(FLOW_DIR)/9_placed.odb
 # planted faults of the sign-off configuration damage copies of the hand-off views and layouts.
 # Release 1.1 and 1.0 are rebuilt by the same target from their own commits. The sign-off of an
 # ECO layout holds about 21 GB while it compares the start and ECO layouts, so the two
-# floorplans are signed off one after the other, each with most of the machine's cores.
-SIGNOFF_RUN_JOBS ?= 12
+# floorplans are signed off one after the other, each with eight cores.
+SIGNOFF_RUN_JOBS ?= 8
 RECORD ?=
 RELEASE ?=
 
