@@ -15,6 +15,38 @@ bru-base,synth_cells,75013
 bru-base,throughput_efficiency,0.999781
 bru-base,timed_endpoints,88120
 bru-base,wire_length_um,1.10756e+06
+bru-eco1-base,bench_cycles,538486
+bru-eco1-base,bench_ideal_cycles,538368
+bru-eco1-base,cell_area_um2,14543.4
+bru-eco1-base,core_area_um2,93665.2
+bru-eco1-base,die_area_um2,95339.4
+bru-eco1-base,excepted_endpoints,194
+bru-eco1-base,exceptions,12
+bru-eco1-base,hold_slack_ns,0.011018
+bru-eco1-base,max_delays_ns,10.9
+bru-eco1-base,period_ns,0.9
+bru-eco1-base,power_mw,195.255
+bru-eco1-base,setup_slack_ns,0.005851
+bru-eco1-base,synth_cells,76124
+bru-eco1-base,throughput_efficiency,0.999781
+bru-eco1-base,timed_endpoints,88132
+bru-eco1-base,wire_length_um,1.1093e+06
+bru-eco1-north,bench_cycles,538486
+bru-eco1-north,bench_ideal_cycles,538368
+bru-eco1-north,cell_area_um2,14435.2
+bru-eco1-north,core_area_um2,85184.4
+bru-eco1-north,die_area_um2,86793
+bru-eco1-north,excepted_endpoints,202
+bru-eco1-north,exceptions,12
+bru-eco1-north,hold_slack_ns,0.009208
+bru-eco1-north,max_delays_ns,10.9
+bru-eco1-north,period_ns,0.9
+bru-eco1-north,power_mw,194.519
+bru-eco1-north,setup_slack_ns,0.01237
+bru-eco1-north,synth_cells,76124
+bru-eco1-north,throughput_efficiency,0.999781
+bru-eco1-north,timed_endpoints,88132
+bru-eco1-north,wire_length_um,1.07754e+06
 bru-north,bench_cycles,538486
 bru-north,bench_ideal_cycles,538368
 bru-north,cell_area_um2,14430.1
