@@ -45,3 +45,9 @@ release-4,base,release commit candidate 347d1cb rebuilt from a clean clone,GDS,+
 release-4,north,release commit candidate 347d1cb rebuilt from a clean clone,GDS,+5.7 (layout tool),0,+9.7,3 tracks on 3 edges,0,54771,64.3,whole sign-off at the release bars: stopped before its verdict; the checks that finished passed,signoff_release_4.rst
 release-5,base,release commit dd0c692 of release 1.1 rebuilt from a clean clone,GDS,+5.9 (func SS),0,+11.0 (FF),1 track on 1 edge,0 (sign-off deck; router 0),54902,58.6,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_5.rst
 release-5,north,release commit dd0c692 of release 1.1 rebuilt from a clean clone,GDS,+12.4 (func SS),0,+9.2 (FF),3 tracks on 3 edges,0 (sign-off deck; router 0),54771,64.3,whole sign-off at the release bars: SIGNOFF PASS (record within 2%),signoff_release_5.rst
+eco1-layout-1,base,functional ECO 1 on the release 1.1 layout (177ef0f; RTL patch 66fc7c4),GDS,+0.4,0,+12.0,none reported (incremental),0,54907,58.6,layout tool after extraction,eco1.rst
+eco1-layout-1,north,functional ECO 1 on the release 1.1 layout (177ef0f; RTL patch 66fc7c4),GDS,+5.7,0,+9.7,none reported (incremental),0,54776,64.3,layout tool after extraction,eco1.rst
+release-6,base,release 1.2 candidate 25101d5 rebuilt from a clean clone; layouts equal to eco1-layout-1,GDS,+0.4 (layout tool),0,+12.0,none reported (incremental),0,54907,58.6,sign-off refused to start: a release run does not write the record,eco1.rst
+release-6,north,release 1.2 candidate 25101d5 rebuilt from a clean clone; layouts equal to eco1-layout-1,GDS,+5.7 (layout tool),0,+9.7,none reported (incremental),0,54776,64.3,sign-off refused to start: a release run does not write the record,eco1.rst
+eco1-record-1,base,ECO layout of release-6 (25101d5),GDS,+5.9 (func SS),0,+11.0 (FF),none reported (incremental),0 (sign-off deck; router 0),54907,58.6,whole sign-off with --record: SIGNOFF PASS (30 checks),eco1.rst
+eco1-record-1,north,ECO layout of release-6 (25101d5),GDS,+12.4 (func SS),0,+9.2 (FF),none reported (incremental),0 (sign-off deck; router 0),54776,64.3,whole sign-off with --record: SIGNOFF PASS (30 checks),eco1.rst
