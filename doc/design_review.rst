@@ -182,8 +182,9 @@ one cycle (the pulse lags the record by one cycle, so the set wins), either rese
 mid-record, an APB reset while a clear is pending, the first access after each reset, a
 four-state start, the crossing, the growth of the scan chains (at most 2,475 flops, 0.2%), the
 timing of the new paths (about 400 ps over a 420 um run) and the cell and net budgets were worked
-through without a fault in the new logic. The faults found lie in the ECO's method. None of
-their covering sign-off runs has been made yet, so every row is planned.
+through without a fault in the new logic. The faults found lie in the ECO's method. Their
+covering runs are eco1-layout-1, release-6 and eco1-record-1 (``runs/eco1.rst``), the whole
+sign-off of both ECO layouts, which passed.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +205,10 @@ their covering sign-off runs has been made yet, so every row is planned.
      - high
      - the ECO sign-off has a design description of its own (``eco/design.json``) naming the
        patched RTL and the patched testbench
-     - planned: ECO sign-off ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
-       ``equiv`` and ``rtl`` on both floorplans. The bench case that reads bit 1 set and then
-       cleared is run ``not_finite``, which passes on the patched RTL (``make eco-bench``)
+     - ECO sign-off ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``equiv``
+       and ``rtl`` on both floorplans, all passed in eco1-record-1. The bench case that reads
+       bit 1 set and then cleared is run ``not_finite``, which passes on the patched RTL
+       (``make eco-bench``)
    * - E2
      - ``apb_pwdata[1]`` is unread in release 1.1, so the flow's input buffering skipped it, and the
        copied cone of the new clear register leaves the port driving a gate directly. The
@@ -216,7 +218,7 @@ their covering sign-off runs has been made yet, so every row is planned.
      - medium
      - the ECO inserts one input buffer on ``apb_pwdata[1]`` alone, under its pin, counted in
        the added cells, and the ECO configuration drops the port from the unread-input list
-     - planned: ECO sign-off ``electrical`` and ``frozen`` on both floorplans
+     - ECO sign-off ``electrical`` and ``frozen`` on both floorplans, passed in eco1-record-1
    * - E3
      - the ECO plan kept every start cell in place but let resized cells move. Repair on the
        exponent nets of the east record flops could upsize a start cell, ASAP7 sizes differ in
@@ -225,8 +227,8 @@ their covering sign-off runs has been made yet, so every row is planned.
      - every start cell locked and kept at its size, changed nets repaired with new buffers
        only, and a start cell that must be resized anyway listed as a frozen exception with its
        reason
-     - planned: ECO sign-off ``frozen`` (placement) and its ``cells_moved`` figure on both
-       floorplans
+     - ECO sign-off ``frozen`` (placement) and its ``cells_moved`` figure on both floorplans:
+       passed with 0 start cells moved and 0 resized in eco1-record-1
    * - E4
      - widening ``status_clear`` to two bits renames the start register
        ``u_regs.status_clear``. Matched by name, it has no partner, so the patch would remove a
@@ -234,9 +236,9 @@ their covering sign-off runs has been made yet, so every row is planned.
      - low
      - ``status_clear`` keeps its name and width, and the clear of bit 1 is a one-bit register
        of its own (``u_regs.status_clear_gradient``)
-     - planned: equivalence of the patched netlist with the release netlist by register name,
-       ECO sign-off ``frozen`` (clock_tree and placement) and the scan shift simulation of the
-       ECO layouts
+     - the register comparison of the patched netlist with the release netlist by name (3
+       added, 1 changed, 0 removed), ECO sign-off ``frozen`` (clock_tree and placement, passed
+       in eco1-record-1) and the scan shift simulation of both ECO layouts (passed)
    * - E5
      - routed databases are not committed, and release-5 did not compare its DEFs with those
        of layout-19, so the rebuilt start database had nothing to be compared against, and a
@@ -245,4 +247,6 @@ their covering sign-off runs has been made yet, so every row is planned.
      - checksums of each start DEF and GDS committed with the run that first builds them
        (``runs/eco1_start.sha256``, run eco-start-1), and every later rebuild, the release run
        included, compared with them before the patch, failing on a mismatch
-     - planned: the ECO stage's start comparison and its planted fault
+     - the ECO stage's start comparison, which passed on every rebuild (eco1-layout-1 on a
+       replaced machine, release-6 in a fresh clone), and its planted fault
+       ``start_layout_differs``, which failed it as planned
