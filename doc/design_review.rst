@@ -249,4 +249,4 @@ sign-off of both ECO layouts, which passed.
        included, compared with them before the patch, failing on a mismatch
      - the ECO stage's start comparison, which passed on every rebuild (eco1-layout-1 on a
        replaced machine, release-6 in a fresh clone), and its planted fault
-       ``start_layout_differs``, which failed it as planned
+       ``start_layout_differs``, which made it fail

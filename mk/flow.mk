@@ -137,8 +137,8 @@ early: $(FLOW_DIR)/9_placed.odb
 # Release 1.1 and 1.0 are rebuilt by the same target from their own commits. The sign-off of an
 # ECO layout holds about 21 GB while it compares the start and ECO layouts, so the two
 # floorplans are signed off one after the other, each with eight cores. SIGNOFF_SIDE_BY_SIDE=1
-# runs the two side by side, which takes the time of base alone and needs about 60 GB of memory
-# and swap.
+# runs the two side by side, in the time of base alone; release-7 used 38 GB of memory and 11 GB
+# of swap that way.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_SIDE_BY_SIDE ?=
 RECORD ?=
@@ -153,7 +153,7 @@ signoff:
 	$(MAKE) LANES=$(LANES) eco-synth eco-cones
 	$(MAKE) -j 2 LANES=$(LANES) signoff-build-base signoff-build-north
 	$(MAKE) -j 2 LANES=$(LANES) signoff-own-base signoff-own-north
-	$(if $(SIGNOFF_SIDE_BY_SIDE),$(MAKE) -j 2 LANES=$(LANES) signoff-run-north signoff-run-base,$(MAKE) LANES=$(LANES) signoff-run-north && $(MAKE) LANES=$(LANES) signoff-run-base)
+	$(MAKE) $(if $(SIGNOFF_SIDE_BY_SIDE),-j 2,-j 1) LANES=$(LANES) signoff-run-north signoff-run-base
 	$(MAKE) LANES=$(LANES) eco-check-layout
 	@echo "make signoff: both ECO 1 floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
 
