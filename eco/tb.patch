@@ -97,10 +97,10 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        end
      end
  
-+    // the not_finite run's core reset hits its second-last tile
-+    if (test_name == "not_finite" && tile_total > 2) begin
-+      tile_hit[tile_total - 2] = 1'b1;
-+      tile_records[tile_total - 2] = 0;
++    // the not_finite run's core reset hits its sixteenth tile (index 15)
++    if (test_name == "not_finite" && tile_total > 15) begin
++      tile_hit[15] = 1'b1;
++      tile_records[15] = 0;
 +    end
 +
      record_total = 0;
@@ -210,7 +210,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      check_counters();
      $display("FIGURE ideal_cycles %0d", ideal_cycles());
      $display("FIGURE cycles %0d", last_record_edge - first_accept_edge);
-@@ -1060,11 +1135,237 @@
+@@ -1060,11 +1135,248 @@
      check_counters();
    endtask
  
@@ -331,8 +331,8 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    int flag_first;
 +    int settle;
 +    bit calibrated;
-+    if (tile_total != 17) begin
-+      fail($sformatf("the not_finite stream has %0d tiles, the run needs 17", tile_total));
++    if (tile_total != 22) begin
++      fail($sformatf("the not_finite stream has %0d tiles, the run needs 22", tile_total));
 +      return;
 +    end
 +    enable_core();
@@ -435,6 +435,17 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +
 +    send_tile(16);
 +    wait_tile(16);
++    check_error(2'b00, "ERROR after the tile that follows the core reset");
++
++    // an infinity and a NaN in each color channel, the tiles that the first ones leave out, and
++    // infinities of both signs in every channel's color sum
++    for (int j = 17; j <= 21; j++) begin
++      send_tile(j);
++      wait_tile(j);
++      check_error(2'b10, $sformatf("ERROR after tile %0d, with a non-finite color", tile_number[j]));
++      clear_error(32'h2, "ERROR, 2");
++      check_error(2'b00, $sformatf("ERROR after tile %0d and a clear", tile_number[j]));
++    end
 +    stream_done = 1'b1;
 +    wait_records();
 +    check_counters();
@@ -449,7 +460,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (!$value$plusargs("test=%s", test_name)) begin
        $display("BENCH FAIL no +test=NAME given");
        $fatal(1, "no test");
-@@ -1115,6 +1416,7 @@
+@@ -1115,6 +1427,7 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "apb": run_apb();
