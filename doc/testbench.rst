@@ -91,7 +91,7 @@ Runs
      - twelve tiles of one to four Gaussians, each tile's last target beat held until 28 down
        to 8 cycles before the previous tile's last sweep ends
    * - ``not_finite`` (release 1.2)
-     - seventeen tiles sent one at a time, with ``ERROR`` read and written between them, as
+     - twenty-two tiles sent one at a time, with ``ERROR`` read and written between them, as
        described below
 
 The ``late`` run makes tiles start 0 to 20 cycles after the previous tile's last sweep, while
@@ -159,9 +159,22 @@ Run ``not_finite`` takes its tiles in this order:
        ``apb_pslverr`` or reads 0, and later reads give 0
    * - 146
      - two finite Gaussians after the reset
-     - records and counters since the reset
+     - records and counters since the reset, and ``ERROR`` reads 0
+   * - 147 to 150
+     - four Gaussians each: an infinite blue color in the first, a NaN blue color in the last,
+       an infinite green color in the second, a NaN red color in the third
+     - 2 after each, then 0 after a write of 2
+   * - 151
+     - four Gaussians, the second with +inf and the third with -inf in all three colors, over
+       the same pixels, so that each pixel's color sum meets infinities of both signs and
+       becomes NaN
+     - 2, then 0 after a write of 2
 
-The records of tiles 131, 133 and 135 are checked against the model like any other. The case
+The records of tiles 131, 133, 135 and 147 to 151 are checked against the model like any other.
+Tiles 147 to 151 give each color channel an infinity and a NaN, and each channel's color sum a
+NaN from infinities of opposite sign; they were added after mutant 26 of a seed 17 draw (the
+infinity test of the blue color sum's second operand held false) survived the first seventeen
+tiles (Mutant draws, section Draws on release 1.2). The case
 of tile 135 is derived in the run record of the FP32 tile sums from finite inputs.
 
 The two clocks are asynchronous, so the core may take a status request many ``clk_apb`` cycles

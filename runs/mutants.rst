@@ -40,11 +40,27 @@ same change then fails it. The second pair ran on commit 833589f (no RTL change 
      - FAIL, 1 of 2 items, 555 s
      - all 25 of 30 (2 more proved equivalent, 1 set aside by rule), control 19 of 20
      - 5, 9, 11, 25, 26; 102
+   * - seed 17, 7e8e01d
+     - PASS, 2 of 2 items, 538 s
+     - all 26 of 30 (mutant 26 caught by ``not_finite``; 2 more proved equivalent, 1 set aside
+       by rule), control 19 of 20
+     - 5, 9, 11, 25; 102
 
 The default draw's survivors are those of release 1.1's default draw (6, 12, 15, 24, 90 and
-92), each argued below. No survivor of either draw lies in the new logic (the reduction's pulse,
-the sticky bit, the clear register and snapshot bit 1). The seed 17 draw misses its bar over all
-modules by one mutant, and stays a listed miss; its survivors are in release 1.1 logic:
+92), each argued below. No survivor of any draw lies in the new logic (the reduction's pulse,
+the sticky bit, the clear register and snapshot bit 1). On 833589f the seed 17 draw missed its
+bar over all modules by one mutant. Survivor 26 showed a gap in run ``not_finite``: it put
+infinities in channel 0 and a NaN in channel 1 only. Commit 7e8e01d adds five tiles to the run
+(an infinity and a NaN in channel 2, an infinity in channel 1, a NaN in channel 0, and a tile
+whose color sums meet +inf and then -inf in every channel), each checked record by record and
+with ERROR bit 1 set and cleared. A first version with the four single-channel tiles alone
+was drawn with seed 17 (working tree, not committed) and mutant 26 survived it: read from the
+adder's code, the mutated test takes an infinite second operand as the finite value
+2\ :sup:`128`, which overflows to the same infinity, while the sum of infinities of both signs,
+NaN, becomes +inf under the mutant. The default seed drawn on that first version passed with the
+same survivors as before (6, 12, 15, 24; 90, 92). The draw with seed 17 was then run again with ``--seed 17 --out build/so-eco-mutants-17``
+on the working tree of 7e8e01d (the same ``eco/`` patches, before the commit) and passed. Its
+survivors are in release 1.1 logic:
 
 * 5: bit 28 of the zero written as an ended pixel's transmittance set, which stores about
   2.5e-29 in place of 0; every later product with it lies far below the bench's tolerance.
@@ -57,10 +73,45 @@ modules by one mutant, and stays a listed miss; its survivors are in release 1.1
   by at most one unit in the last place, inside the bench's tolerance. Argued, not tested.
 * 25: the loader's clock gate enable held at 1. The idle test (``make bench-idle``, run in CI)
   catches it; the sign-off's draw runs the bench alone.
-* 26: the infinity test of the forward sum's second operand in color channel 2 held false. Run
-  ``not_finite`` puts infinities in channel 0 and a NaN in channel 1 only, so no infinity reaches
-  channel 2's forward sum: a gap in the test, left open in this release.
-* 102: bit 7 of the drain counter held at 0 in its decrement. Not analysed; open.
+* 102: bit 7 of the drain counter's decrement held at 0. The counter loads 320 (one sweep of
+  256 cycles and 64 more) with each pair and the unit gates of the lanes and the reduction stay
+  open while it is above 1; with the mutant it steps from 256 to 127, so the gates close 191
+  cycles after the last pair in place of 319. The mutant is ``tests/mutants/drain_bit7_held.patch``
+  and the probe ``tests/mutants/drain_probe.sv`` measures, in the idle test's bench, how many
+  core cycles after the last pair a lane still reads or writes a macro and a record still
+  leaves. Both were run on 7e8e01d's patched copy (``make bench-idle IDLE_PROBES="tests/idle/bru_idle_probes.sv
+  tests/mutants/drain_probe.sv"`` with a folder of its own for each tree):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - tree
+       - idle test
+       - last lane macro access
+       - last record
+     * - patched copy
+       - 7 of 7 PASS
+       - 33 cycles after the last pair
+       - 47 cycles after the last pair
+     * - patched copy with mutant 102
+       - 7 of 7 PASS
+       - 33 cycles after the last pair
+       - 47 cycles after the last pair
+
+  The figures are the same in all seven runs: they follow the depth of the pipelines, not the
+  data. Every access and record ends well inside the 191 cycles that the mutant leaves, so its
+  gates close on pipelines that are already empty, and the mutant only shortens the idle spell
+  in which the unit clocks still run. No test at the ports or the macros can see it; a test
+  would have to count the lane clock's edges. The RTL's comment on the drain period gives a
+  looser bound (less than one sweep and the read offset) than the measured 47 cycles; the
+  margin is kept as designed.
+
+Excerpt of the seed 17 draw on 7e8e01d::
+
+  PASS  mutants      2 of 2 items passed, 538 s
+    all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+  26,all,caught,test=not_finite,".../rtl/bru_fp32_add.sv:36: 'b[FRAC-1:0] == '0' stuck at 0 in 'exp_b == 8'hff && b[FRAC-1:0] == '0', in the logic of gen_lane[0].u_lane.u_forward.gen_channel[2].u_sum.inf_b"
 
 Excerpt of the second pair::
 
