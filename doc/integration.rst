@@ -31,8 +31,19 @@ not kept in the repository.
      - ``bru_func_SS.sdc``, ``bru_func_FF.sdc``, ``bru_shift_SS.sdc``, ``bru_shift_FF.sdc``
 
 Each timing view is written in a session with its corner alone, from constraints without the
-driving cells, because a view written with several corners loaded takes the slow
-clock-to-output at the fast corner and hides hold misses at the top.
+driving cells, because a view written with several corners loaded can take the slow corner's
+figures at the fast corner and hide hold misses at the top. ``make handoff`` then compares the
+two views table by table (``scripts/check_view_corners.py``): every clock-to-output delay and
+output transition, the clock insertion and each clock's minimum period must be at most 0.8 of
+the slow view's at the same index, and both views must hold the same pins, arcs and tables. On
+the ECO layouts of release 1.2 (release-8's views, 2,924 tables a floorplan) the highest ratio
+is 0.648 on base and 0.655 on north, both at the latest clock insertion of ``clk_apb``. Written
+in a session that holds both corners with ``-corner fast`` named, the fast view of base keeps
+every delay and transition but takes the slow minimum periods of both clocks (947.8 ps for
+``clk_apb``, 899.6 ps for ``clk_core``, against 479.7 ps and 504.0 ps), and the check fails
+on them (planted fault ``handoff_views_both_corners``). Without ``-corner``, such a session
+stops with an error that asks for a corner. Setup and hold constraints and pulse widths are
+compared for their presence only, since they need not scale with the corner.
 
 Release 1.2 is made as a functional ECO on the routed databases of release 1.1. Its hand-off
 views are rebuilt from the ECO layouts of both floorplans (``make eco-handoff VARIANT=base``,

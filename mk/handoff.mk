@@ -32,13 +32,16 @@ $(HANDOFF_SDC): constraints/bru_func.sdc
 # each corner in a session of its own, the slow one with the abstract
 $(HANDOFF_DIR)/bru_top_SS.lib $(HANDOFF_DIR)/bru_top_SS.spef $(HANDOFF_DIR)/bru_top.lef &: \
   $(HANDOFF_FROM)/final.odb $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_COMMON)
-	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
-	  FLOW_DIR=$(HANDOFF_FROM) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/slow.log 2>&1 || { tail -30 $(HANDOFF_WORK)/slow.log; exit 1; }
+	$(call handoff_view_session,slow)
 
 $(HANDOFF_DIR)/bru_top_FF.lib $(HANDOFF_DIR)/bru_top_FF.spef &: \
   $(HANDOFF_FROM)/final.odb $(HANDOFF_SDC) flow/handoff.tcl $(FLOW_COMMON)
-	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
-	  FLOW_DIR=$(HANDOFF_FROM) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/fast.log 2>&1 || { tail -30 $(HANDOFF_WORK)/fast.log; exit 1; }
+	$(call handoff_view_session,fast)
+
+define handoff_view_session
+	HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_SDC) \
+	  FLOW_DIR=$(HANDOFF_FROM) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }
+endef
 
 # Each mode at each corner is timed on the final database with the project's constraints, which
 # the session writes out as it holds them, with the port budgets' reference pins resolved. A fresh
@@ -101,15 +104,43 @@ handoff-readback: $(HANDOFF_READBACKS)
 
 handoff-readback $(HANDOFF_READBACKS): PNR_THREADS = $(HANDOFF_THREADS)
 
-# excerpts of every read-back session
-$(HANDOFF_DIR)/readback.rpt: $(HANDOFF_WORK)/abstract.log
+# The fast view must lie below the slow one in every delay table, clock insertion included: a
+# view written in a session that also held the slow corner would carry its delays and hide hold
+# misses at the top. handoff-corners runs the check again on the views as they stand.
+.PHONY: handoff-corners
+
+$(HANDOFF_WORK)/corners.rpt: scripts/check_view_corners.py $(HANDOFF_DIR)/bru_top_SS.lib $(HANDOFF_DIR)/bru_top_FF.lib
+	$(handoff_corners_check)
+
+handoff-corners:
+	$(handoff_corners_check)
+
+# both timing views written again from the layout, whatever the dates, and checked
+.PHONY: handoff-views-again
+
+handoff-views-again: $(HANDOFF_SDC)
+	$(call handoff_view_session,slow)
+	$(call handoff_view_session,fast)
+	$(handoff_corners_check)
+
+define handoff_corners_check
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/check_view_corners.py --slow $(HANDOFF_DIR)/bru_top_SS.lib --fast $(HANDOFF_DIR)/bru_top_FF.lib \
+	  > $(HANDOFF_WORK)/corners.rpt.new || { cat $(HANDOFF_WORK)/corners.rpt.new; rm -f $(HANDOFF_WORK)/corners.rpt; exit 1; }
+	mv $(HANDOFF_WORK)/corners.rpt.new $(HANDOFF_WORK)/corners.rpt
+endef
+
+# excerpts of every read-back session and of the views' corner check
+$(HANDOFF_DIR)/readback.rpt: $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/corners.rpt
 	{ for log in $(HANDOFF_WORK)/views_*.log $(HANDOFF_WORK)/abstract.log; do \
 	    echo "== $$(basename $$log .log)"; grep -e '^handoff: ' -e 'unannotated' -e '^Error' $$log; done; \
+	  echo "== corners"; cat $(HANDOFF_WORK)/corners.rpt; \
 	  for report in $(HANDOFF_WORK)/reference_*.rpt $(HANDOFF_WORK)/insertion_*.rpt; do \
 	    echo "== $$(basename $$report .rpt)"; cat $$report; done; } > $@
 	cat $@
 
-$(HANDOFF_FILES) $(HANDOFF_SLACKS) $(HANDOFF_SLACKS:$(HANDOFF_WORK)/views_%=$(HANDOFF_WORK)/project_%) $(HANDOFF_WORK)/abstract.log: PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_FILES) $(HANDOFF_SLACKS) $(HANDOFF_SLACKS:$(HANDOFF_WORK)/views_%=$(HANDOFF_WORK)/project_%) $(HANDOFF_WORK)/abstract.log \
+  handoff-views-again: PNR_THREADS = $(HANDOFF_THREADS)
 
 # pin positions of both routed floorplans, for the change order's record
 handoff-pins: scripts/compare_pins.py

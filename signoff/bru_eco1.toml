@@ -242,6 +242,13 @@ says = "don't match the netlist"
 needs = ["build/eco1/handoff/base/bru_top.v", "build/eco1/handoff/base/bru_top_SS.spef", "build/eco1/handoff/base/bru_top_FF.spef", "build/eco1/handoff/base/bru_top.lef", "build/eco1/handoff/base/bru_top_SS.lib", "build/eco1/handoff/base/bru_top_FF.lib"]
 
 [[fault]]
+name = "handoff_views_both_corners"
+patch = "tests/faults/handoff_views_both_corners.patch"
+command = "make handoff-views-again VARIANT=base HANDOFF_FROM=build/eco1/base HANDOFF_DIR=build/eco1/handoff/base"
+says = "VIEW CORNERS FAIL"
+needs = ["build/eco1/base/final.odb"]
+
+[[fault]]
 name = "macro_gate_open"
 patch = "tests/faults/macro_gate_open.patch"
 command = "make bench-idle-small"
