@@ -8,7 +8,7 @@ CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-i
                 eco-model-test eco-bench eco-bench-idle eco-bench-reset eco-function
 CI_FLOW      := final
 CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv \
-                eco-layout-base eco-equiv eco-scan-shift
+                eco-layout-base eco-equiv eco-scan-shift eco-views-base
 CI_STEPS     := $(CI_TESTS) $(CI_FLOW) $(CI_AFTER)
 
 .PHONY: test ci signoff-function check-outline check-slvt
@@ -29,6 +29,12 @@ eco-function:
 .PHONY: eco-function eco-layout-base
 eco-layout-base:
 	$(MAKE) VARIANT=base eco-final
+
+# both timing views of the base ECO layout, each written in a session of its corner, and the
+# comparison of the fast view with the slow one
+.PHONY: eco-views-base
+eco-views-base:
+	$(MAKE) VARIANT=base handoff-views-again HANDOFF_FROM=$(BUILD)/eco1/base HANDOFF_DIR=$(BUILD)/eco1/handoff/base
 
 # outline and pins of the routed design against the flow's settings
 check-outline: $(CI_FLOW)
