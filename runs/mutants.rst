@@ -63,14 +63,20 @@ on the working tree of 7e8e01d (the same ``eco/`` patches, before the commit) an
 survivors are in release 1.1 logic:
 
 * 5: bit 28 of the zero written as an ended pixel's transmittance set, which stores about
-  2.5e-29 in place of 0; every later product with it lies far below the bench's tolerance.
-  Argued, not tested.
+  2.5e-29 in place of 0. The bench compares records bit for bit, but every later product with
+  this transmittance lies far below half a unit in the last place of the sums that it enters,
+  so rounding absorbs it unless such a sum is exactly 0. Argued, not tested.
 * 9: ``!status_acknowledge_apb`` dropped from the launch condition of the status request data.
   The request rises only once the acknowledge is low, and the core samples the data only when
   the synchronized request rises, so a load while the acknowledge is still high writes the same
   access's data. Argued as unobservable at the ports, not proved.
-* 11: the sticky bit of a forward color product's multiplier held at 1, which moves a product
-  by at most one unit in the last place, inside the bench's tolerance. Argued, not tested.
+* 11: the sticky bit of the red forward color product's multiplier held at 1, which rounds an
+  exact tie up in place of to even, so the product moves by one unit in the last place in about
+  one product of 2\ :sup:`11`. The bench compares records bit for bit, but the color sum
+  reaches the gradients only through the residual, which is rounded to TF32 (13 bits fewer)
+  before the backward pass uses it, so the change shows only where it carries the residual
+  across a TF32 rounding boundary. Argued, not tested; a test would need a tile built to put a
+  tie on such a boundary.
 * 25: the loader's clock gate enable held at 1. The idle test (``make bench-idle``, run in CI)
   catches it; the sign-off's draw runs the bench alone.
 * 102: bit 7 of the drain counter's decrement held at 0. The counter loads 320 (one sweep of
