@@ -91,8 +91,12 @@ Runs
      - twelve tiles of one to four Gaussians, each tile's last target beat held until 28 down
        to 8 cycles before the previous tile's last sweep ends
    * - ``not_finite`` (release 1.2)
-     - twenty-two tiles sent one at a time, with ``ERROR`` read and written between them, as
+     - twenty-three tiles sent one at a time, with ``ERROR`` read and written between them, as
        described below
+   * - ``extreme`` (release 1.2)
+     - fourteen finite tiles at the edges of what the other runs reach: colors from 2 to 1000,
+       colors of both signs, conics with r = 0 and with subnormal factors (tile 162), and tile
+       origins from 2048 to 65535, so that a pixel coordinate needs 12 to 17 bits
 
 The ``late`` run makes tiles start 0 to 20 cycles after the previous tile's last sweep, while
 the previous tile's last records still leave the lanes, so that the start delay and the end of
@@ -169,12 +173,19 @@ Run ``not_finite`` takes its tiles in this order:
        the same pixels, so that each pixel's color sum meets infinities of both signs and
        becomes NaN
      - 2, then 0 after a write of 2
+   * - 152
+     - four finite Gaussians, hit by a core reset whose logic reset asserts at the edge that
+       loads the east register with the tile's third record
+     - the first two records, then ``east_valid`` held at 0 through the reset: the register
+       takes the third record at that edge, and only the logic reset's gate keeps it off the
+       port
 
 The records of tiles 131, 133, 135 and 147 to 151 are checked against the model like any other.
 Tiles 147 to 151 give each color channel an infinity and a NaN, and each channel's color sum a
 NaN from infinities of opposite sign; they were added after mutant 26 of a seed 17 draw (the
 infinity test of the blue color sum's second operand held false) survived the first seventeen
-tiles (Mutant draws, section Draws on release 1.2). The case
+tiles (Mutant draws, section Draws on release 1.2). Tile 152 and run ``extreme`` were added
+after a draw with seed 23 for the same reason. The case
 of tile 135 is derived in the run record of the FP32 tile sums from finite inputs.
 
 The two clocks are asynchronous, so the core may take a status request many ``clk_apb`` cycles

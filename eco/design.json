@@ -55,7 +55,8 @@
       "+test=workload",
       "+test=random",
       "+test=late",
-      "+test=not_finite"
+      "+test=not_finite",
+      "+test=extreme"
     ]
   },
   "spec": "doc/interface.rst",

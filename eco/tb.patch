@@ -1,7 +1,7 @@
 diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -88,9 +88,22 @@
+@@ -88,12 +88,28 @@
    // clocks
    real core_period_ns = 0.9;
  
@@ -24,8 +24,15 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    end
    end
  
-   always #(5ns) clk_apb = ~clk_apb;
-@@ -104,7 +117,8 @@
+-  always #(5ns) clk_apb = ~clk_apb;
++  // While apb_clock_held is set, clk_apb stays low.
++  bit apb_clock_held = 1'b0;
++
++  always #(5ns) clk_apb = apb_clock_held ? 1'b0 : ~clk_apb;
+ 
+   // edge numbers: every process woken by an edge sees the number of that edge
+   longint edge_count = 0;
+@@ -104,7 +120,8 @@
  
    // run state
    string test_name = "";
@@ -35,7 +42,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    int error_count = 0;
    int lanes = 0;
    int sweep_cycles = 0;
-@@ -170,6 +184,17 @@
+@@ -170,6 +187,17 @@
    // idle spell, watched by the probes bound below
    bit idle_check = 1'b0;
  
@@ -53,7 +60,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // failures
    task automatic fail(input string message);
      error_count++;
-@@ -196,6 +221,11 @@
+@@ -196,6 +224,11 @@
      endcase
    endfunction
  
@@ -65,7 +72,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    // sweep schedule
    function automatic int segment_last(input int count, input int segment);
      int last;
-@@ -234,6 +264,8 @@
+@@ -234,6 +267,8 @@
      for (int r = 0; r < EAST_DEPTH; r++) east_mem[r] = EAST_END;
      $readmemh(west_name, west_mem);
      $readmemh(east_name, east_mem);
@@ -74,7 +81,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      while (beat_total < WEST_DEPTH && west_mem[beat_total] !== WEST_END) beat_total++;
      while (file_record_total < EAST_DEPTH && east_mem[file_record_total] !== EAST_END) file_record_total++;
      if (beat_total == 0) fail($sformatf("%s holds no beats", west_name));
-@@ -293,6 +325,18 @@
+@@ -293,6 +328,18 @@
        tile_phase[j] = -1;
        if (count <= 256 && tile_last_beat[j] - tile_first_beat[j] != count + 64)
          fail($sformatf("tile %0d of the stream has %0d beats, not %0d", tile_number[j], tile_last_beat[j] - tile_first_beat[j] + 1, count + 65));
@@ -93,20 +100,23 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        if (count >= 1 && count <= 256) begin
          if (pointer < file_record_total && int'(east_mem[pointer][319:304]) == tile_number[j]) begin
            for (int r = 0; r < count; r++) begin
-@@ -336,6 +380,12 @@
+@@ -336,6 +383,15 @@
        end
      end
  
-+    // the not_finite run's core reset hits its sixteenth tile (index 15)
-+    if (test_name == "not_finite" && tile_total > 15) begin
++    // the not_finite run's first core reset hits its sixteenth tile (index 15) in the forward
++    // pass, and its second the last tile's third record, so that two records of it leave
++    if (test_name == "not_finite" && tile_total > 22) begin
 +      tile_hit[15] = 1'b1;
 +      tile_records[15] = 0;
++      tile_hit[22] = 1'b1;
++      tile_records[22] = 2;
 +    end
 +
      record_total = 0;
      for (int j = 0; j < tile_total; j++) begin
        int first;
-@@ -381,7 +431,10 @@
+@@ -381,7 +437,10 @@
        end else begin
          if (first_accept_edge < 0) first_accept_edge = edge_count;
          while (monitor_tile + 1 < tile_total && beats_accepted > tile_last_beat[monitor_tile]) monitor_tile++;
@@ -118,7 +128,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
          if (west_data !== west_mem[beats_accepted]) fail($sformatf("beat %0d was accepted as %064h, the stream holds %064h", beats_accepted, west_data, west_mem[beats_accepted]));
          if (beats_accepted == tile_last_beat[monitor_tile] && tile_count[monitor_tile] <= 256) schedule_tile(monitor_tile, edge_count);
        end
-@@ -401,6 +454,7 @@
+@@ -401,6 +460,7 @@
      r = position - tile_first_record[j];
      gaussian = tile_count[j] - 1 - r;
      expected = east_mem[expected_record[position]];
@@ -126,7 +136,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (east_data[319:304] !== expected[319:304])
        fail($sformatf("record %0d: tile number %0d, expected %0d", position, east_data[319:304], expected[319:304]));
      if (east_data[303:288] !== expected[303:288])
-@@ -630,6 +684,7 @@
+@@ -630,6 +690,7 @@
      core_resets++;
      last_core_reset_edge = edge_count;
      records_at_reset = records_seen;
@@ -134,7 +144,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      chain_valid = 1'b0;
      for (int j = 0; j < tile_total; j++) begin
        if (tile_records[j] > 0 && beats_accepted > tile_first_beat[j] && records_seen < tile_first_record[j] + tile_records[j])
-@@ -784,6 +839,7 @@
+@@ -784,6 +845,7 @@
      if (data < with_records || data > with_records + without_records)
        fail($sformatf("TILES reads %0d, expected %0d tiles with records and at most %0d more without", data, with_records, without_records));
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS at the end");
@@ -142,7 +152,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
    endtask
  
    task automatic enable_core();
-@@ -939,7 +995,7 @@
+@@ -939,7 +1001,7 @@
      expect_read(ADDR_ID, ID_VALUE, '1, "ID");
      expect_read(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL");
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS");
@@ -151,7 +161,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      expect_read(ADDR_TILES, 32'h0, '1, "TILES");
      expect_read(ADDR_RECORDS, 32'h0, '1, "RECORDS");
      expect_read(ADDR_LANES, lanes, '1, "LANES");
-@@ -997,13 +1053,14 @@
+@@ -997,13 +1059,14 @@
      // count_over and its clear
      count_over = 1'b0;
      for (int j = 0; j < tile_total; j++) if (tile_count[j] > 256) count_over = 1'b1;
@@ -169,7 +179,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
  
      // A STATUS read whose core reset comes after the setup phase ends with apb_pslverr once
      // the core is seen in reset, and an ID read right behind it takes its two cycles.
-@@ -1017,6 +1074,7 @@
+@@ -1017,6 +1080,7 @@
          core_resets++;
          last_core_reset_edge = edge_count;
          records_at_reset = records_seen;
@@ -177,7 +187,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
        end
      join
      if (slverr !== 1'b1) fail($sformatf("read of STATUS caught by a core reset completed with apb_pslverr = %b", slverr));
-@@ -1039,14 +1097,31 @@
+@@ -1039,14 +1103,31 @@
      repeat (40) @(posedge clk_core);
      repeat (5) @(posedge clk_apb);
      expect_read(ADDR_STATUS, 32'h0, 32'h7, "STATUS after core reset");
@@ -210,10 +220,67 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      check_counters();
      $display("FIGURE ideal_cycles %0d", ideal_cycles());
      $display("FIGURE cycles %0d", last_record_edge - first_accept_edge);
-@@ -1060,11 +1135,248 @@
+@@ -1060,11 +1141,316 @@
      check_counters();
    endtask
  
++  // Scan mode takes the core clock for the APB domain and bypasses both reset synchronizers
++  // (specification, section Test). With clk_apb held low and scan_mode at 1, an ID read and
++  // an ERROR read driven on core clock edges must complete with their values. With clk_apb
++  // running, reads over two of its periods must each be answered in as many core cycles as the
++  // first, since clk_apb must not reach the domain. The APB domain must answer again on clk_apb
++  // once scan_mode is 0.
++  task automatic scan_mode_apb_read(input logic [11:0] address, input logic [31:0] value, input string what,
++                                    output int waited);
++    apb_psel = 1'b1;
++    apb_penable = 1'b0;
++    apb_pwrite = 1'b0;
++    apb_paddr = address;
++    core_step();
++    apb_penable = 1'b1;
++    waited = 0;
++    do begin
++      core_step();
++      waited++;
++    end while (apb_pready !== 1'b1 && waited < 32);
++    if (apb_pready !== 1'b1)
++      fail($sformatf("%s in scan mode with clk_apb held low: no apb_pready within 32 core cycles", what));
++    else if (apb_prdata !== value || apb_pslverr !== 1'b0)
++      fail($sformatf("%s in scan mode: 0x%08h with apb_pslverr = %b, expected 0x%08h", what, apb_prdata, apb_pslverr, value));
++    apb_psel = 1'b0;
++    apb_penable = 1'b0;
++    core_step();
++  endtask
++
++  task automatic scan_mode_apb_check();
++    int first;
++    int waited;
++    while (apb_busy) apb_step();
++    apb_busy = 1'b1;
++    @(negedge clk_apb);
++    apb_clock_held = 1'b1;
++    repeat (2) core_step();
++    scan_mode = 1'b1;
++    repeat (4) core_step();
++    scan_mode_apb_read(ADDR_ID, ID_VALUE, "ID read", first);
++    scan_mode_apb_read(ADDR_ERROR, 32'h0, "ERROR read", waited);
++    $display("scan mode: an APB read is answered %0d core cycles after apb_penable", first);
++    apb_clock_held = 1'b0;
++    for (int n = 0; n < 8; n++) begin
++      scan_mode_apb_read(ADDR_ID, ID_VALUE, $sformatf("ID read %0d with clk_apb running", n), waited);
++      if (waited != first) fail($sformatf("ID read %0d in scan mode with clk_apb running: answered after %0d core cycles, %0d with clk_apb held", n, waited, first));
++    end
++    @(negedge clk_apb);
++    apb_clock_held = 1'b1;
++    repeat (2) core_step();
++    scan_mode = 1'b0;
++    repeat (4) core_step();
++    apb_clock_held = 1'b0;
++    repeat (4) apb_step();
++    apb_busy = 1'b0;
++    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read on clk_apb after scan mode");
++  endtask
++
 +  // not_finite run: tiles one at a time, with ERROR read and written between them
 +  task automatic send_tile(input int j);
 +    for (int b = tile_first_beat[j]; b <= tile_last_beat[j]; b++) send_beat(b, 1'b0, "");
@@ -331,8 +398,8 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    int flag_first;
 +    int settle;
 +    bit calibrated;
-+    if (tile_total != 22) begin
-+      fail($sformatf("the not_finite stream has %0d tiles, the run needs 22", tile_total));
++    if (tile_total != 23) begin
++      fail($sformatf("the not_finite stream has %0d tiles, the run needs 23", tile_total));
 +      return;
 +    end
 +    enable_core();
@@ -446,6 +513,17 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +      clear_error(32'h2, "ERROR, 2");
 +      check_error(2'b00, $sformatf("ERROR after tile %0d and a clear", tile_number[j]));
 +    end
++
++    // A core reset whose logic reset asserts at the edge that loads the east register with the
++    // tile's third record: the register takes the record at that edge, and east_valid must stay
++    // 0, since it is gated by the logic reset. The pin falls just after the bench's edge E - 2,
++    // where E is the edge at which the record would be seen, and the logic reset follows at the
++    // second core edge after the pin.
++    send_tile(22);
++    wait (tile_scheduled[22]);
++    wait_edge(record_edge(22, tile_count[22] - 3) - 2);
++    core_reset_pulse(1'b0, 0, $sformatf("at the edge that loads record 3 of tile %0d", tile_number[22]));
++    repeat (40) core_step();
 +    stream_done = 1'b1;
 +    wait_records();
 +    check_counters();
@@ -460,11 +538,17 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (!$value$plusargs("test=%s", test_name)) begin
        $display("BENCH FAIL no +test=NAME given");
        $fatal(1, "no test");
-@@ -1115,6 +1427,7 @@
+@@ -1115,6 +1501,13 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "apb": run_apb();
 +      "not_finite": run_not_finite();
++      // release 1.2: finite inputs at the edges of the number formats and of the tile origins,
++      // then APB reads in scan mode on the core clock
++      "extreme": begin
++        run_plain();
++        scan_mode_apb_check();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
