@@ -91,12 +91,8 @@ Runs
      - twelve tiles of one to four Gaussians, each tile's last target beat held until 28 down
        to 8 cycles before the previous tile's last sweep ends
    * - ``not_finite`` (release 1.2)
-     - twenty-three tiles sent one at a time, with ``ERROR`` read and written between them, as
-       described below
-   * - ``extreme`` (release 1.2)
-     - fourteen finite tiles at the edges of what the other runs reach: colors from 2 to 1000,
-       colors of both signs, conics with r = 0 and with subnormal factors (tile 162), and tile
-       origins from 2048 to 65535, so that a pixel coordinate needs 12 to 17 bits
+     - thirty-seven tiles sent one at a time, with ``ERROR`` read and written between them, two
+       core resets, and APB reads in scan mode at the end, as described below
 
 The ``late`` run makes tiles start 0 to 20 cycles after the previous tile's last sweep, while
 the previous tile's last records still leave the lanes, so that the start delay and the end of
@@ -179,13 +175,26 @@ Run ``not_finite`` takes its tiles in this order:
      - the first two records, then ``east_valid`` held at 0 through the reset: the register
        takes the third record at that edge, and only the logic reset's gate keeps it off the
        port
+   * - 160 to 173
+     - finite tiles at the edges of what the other runs reach: colors from 2 to 1000 (160),
+       colors of both signs (161), conics with r = 0 and with subnormal factors (162), and
+       tile origins from 2048 to 65535 (163 to 173), so that a pixel coordinate needs 12 to 17
+       bits
+     - records; ``ERROR`` reads 0 after them
+   * - (none)
+     - scan mode with ``clk_apb`` held low: an ID read and an ``ERROR`` read driven on core
+       clock edges; then eight ID reads with ``clk_apb`` running
+     - each read returns its value, and each read with ``clk_apb`` running is answered in as
+       many core cycles as the first (2), since the APB domain takes the core clock alone in
+       scan mode; after scan mode an ID read on ``clk_apb``
 
-The records of tiles 131, 133, 135 and 147 to 151 are checked against the model like any other.
-Tiles 147 to 151 give each color channel an infinity and a NaN, and each channel's color sum a
-NaN from infinities of opposite sign; they were added after mutant 26 of a seed 17 draw (the
-infinity test of the blue color sum's second operand held false) survived the first seventeen
-tiles (Mutant draws, section Draws on release 1.2). Tile 152 and run ``extreme`` were added
-after a draw with seed 23 for the same reason. The case
+The records of tiles 131, 133, 135, 147 to 152 and 160 to 173 are checked against the model like any
+other. Tiles 147 to 151 give each color channel an infinity and a NaN, and each channel's color sum
+a NaN from infinities of opposite sign; they were added after mutant 26 of a seed 17 draw (the
+infinity test of the blue color sum's second operand held false) survived the first seventeen tiles
+(Mutant draws, section Draws on release 1.2). Tiles 152 and 160 to 173 and the scan mode reads were
+added after a draw with seed 23 for the same reason. Sign-off accepts twelve bench runs at most, and
+the locked bench has eleven, so the new cases of release 1.2 are all in run ``not_finite``. The case
 of tile 135 is derived in the run record of the FP32 tile sums from finite inputs.
 
 The two clocks are asynchronous, so the core may take a status request many ``clk_apb`` cycles

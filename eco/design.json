@@ -55,8 +55,7 @@
       "+test=workload",
       "+test=random",
       "+test=late",
-      "+test=not_finite",
-      "+test=extreme"
+      "+test=not_finite"
     ]
   },
   "spec": "doc/interface.rst",

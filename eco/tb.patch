@@ -220,7 +220,7 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      check_counters();
      $display("FIGURE ideal_cycles %0d", ideal_cycles());
      $display("FIGURE cycles %0d", last_record_edge - first_accept_edge);
-@@ -1060,11 +1141,316 @@
+@@ -1060,11 +1141,325 @@
      check_counters();
    endtask
  
@@ -398,8 +398,8 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    int flag_first;
 +    int settle;
 +    bit calibrated;
-+    if (tile_total != 23) begin
-+      fail($sformatf("the not_finite stream has %0d tiles, the run needs 23", tile_total));
++    if (tile_total != 37) begin
++      fail($sformatf("the not_finite stream has %0d tiles, the run needs 37", tile_total));
 +      return;
 +    end
 +    enable_core();
@@ -524,6 +524,15 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
 +    wait_edge(record_edge(22, tile_count[22] - 3) - 2);
 +    core_reset_pulse(1'b0, 0, $sformatf("at the edge that loads record 3 of tile %0d", tile_number[22]));
 +    repeat (40) core_step();
++
++    // finite tiles at the edges of what the other runs reach: colors from 2 to 1000 and of both
++    // signs, conics with r = 0 and with subnormal factors, tile origins from 2048 to 65535
++    for (int j = 23; j < tile_total; j++) begin
++      send_tile(j);
++      wait_tile(j);
++    end
++    check_error(2'b00, "ERROR after the finite tiles at the edges of the formats");
++    scan_mode_apb_check();
 +    stream_done = 1'b1;
 +    wait_records();
 +    check_counters();
@@ -538,17 +547,11 @@ diff -ruN a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (!$value$plusargs("test=%s", test_name)) begin
        $display("BENCH FAIL no +test=NAME given");
        $fatal(1, "no test");
-@@ -1115,6 +1501,13 @@
+@@ -1115,6 +1510,7 @@
        "core_reset": run_core_reset();
        "apb_reset": run_apb_reset();
        "apb": run_apb();
 +      "not_finite": run_not_finite();
-+      // release 1.2: finite inputs at the edges of the number formats and of the tile origins,
-+      // then APB reads in scan mode on the core clock
-+      "extreme": begin
-+        run_plain();
-+        scan_mode_apb_check();
-+      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  

@@ -1,6 +1,6 @@
 # Benches of functional ECO 1. Each target calls the release's own bench, idle or short reset
 # recipe with the file list, testbench and case data of the patched copy in the build folder.
-ECO_BENCH_RUNS := $(BENCH_RUNS) not_finite extreme
+ECO_BENCH_RUNS := $(BENCH_RUNS) not_finite
 ECO_BENCH_VARS  = BENCH_LIST=$(ECO_SRC)/files.f BENCH_TB=$(ECO_SRC)/tb/bru_tb.sv BENCH_DATA=$(ECO_SRC)/tests/cases \
                   BENCH_RUNS="$(ECO_BENCH_RUNS)"
 ECO_BENCH_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
