@@ -4,7 +4,7 @@ Mutant draws
 Draws on release 1.2 (functional ECO 1)
 ---------------------------------------
 
-All four draws ran with the ECO configuration, ``signoff run signoff/bru_eco1.toml -j 3 --only
+The draws ran with the ECO configuration, ``signoff run signoff/bru_eco1.toml -j 3 --only
 mutants``, whose design description names the patched RTL and testbench that make writes to
 ``build/eco1/src``. The default seed was drawn with ``--out build/so-eco-mutants`` and seed 17,
 not drawn before, with ``--seed 17 --out build/so-eco-mutants-17``. The first pair ran on commit
@@ -44,6 +44,10 @@ same change then fails it. The second pair ran on commit 833589f (no RTL change 
      - PASS, 2 of 2 items, 538 s
      - all 26 of 30 (mutant 26 caught by ``not_finite``; 2 more proved equivalent, 1 set aside
        by rule), control 19 of 20
+     - 5, 9, 11, 25; 102
+   * - seed 17, 5fb3988
+     - PASS, 2 of 2 items, 498 s
+     - all 26 of 30 (2 more proved equivalent, 1 set aside by rule), control 19 of 20
      - 5, 9, 11, 25; 102
 
 The default draw's survivors are those of release 1.1's default draw (6, 12, 15, 24, 90 and
@@ -111,6 +115,90 @@ survivors are in release 1.1 logic:
   would have to count the lane clock's edges. The RTL's comment on the drain period gives a
   looser bound (less than one sweep and the read offset) than the measured 47 cycles; the
   margin is kept as designed.
+
+Seed 23, drawn after release-8 was started, and the cases it added
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A third seed, 23, was drawn with ``--seed 23 --out build/so-eco-mutants-23`` (``-j 3``, later
+``-j 2``). Its first draw failed its bar with seven survivors, all in release 1.1 logic. Each
+got a test where one could be written, and the draw was repeated after each step. Sign-off's
+design check accepts twelve bench runs and fails thirteen (seen on e8c9ce7, whose separate run
+``extreme`` made the thirteenth), so commit 5fb3988 puts every new case at the end of run
+``not_finite``. One draw was left out of this record: the patched copy in the build folder was
+rebuilt under it while it ran, so its runs did not all read one testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - caught
+     - survivors
+   * - seed 23, 1e32896
+     - FAIL, 1 of 2 items
+     - all 23 of 30 (1 more proved equivalent, 2 set aside by rule), control 19 of 20
+     - 0, 5, 11, 19, 22, 27, 29; 96
+   * - seed 23, working tree with a first run ``extreme`` (origins up to 65520) and no tile 152
+     - PASS, 2 of 2 items
+     - all 26 of 30, control 19 of 20
+     - 0, 11, 19, 22; 96
+   * - seed 23, working tree with origins up to 65535 and tile 152
+     - PASS, 2 of 2 items
+     - all 28 of 30, control 19 of 20
+     - 0, 22; 96
+   * - seed 23, e8c9ce7 (scan mode reads added)
+     - PASS, 2 of 2 items, 750 s
+     - survivors 0 and 96 alone (the report was overwritten by the next draw)
+     - 0; 96
+   * - seed 23, 5fb3988
+     - PASS, 2 of 2 items, 655 s
+     - all 29 of 30 (1 more proved equivalent, 2 set aside by rule), control 19 of 20
+       (1 more proved equivalent, 1 set aside)
+     - 0; 96
+   * - default seed, 5fb3988 (with lock, design, bench and coverage, ``--out
+       build/so-eco-function``)
+     - PASS: lock 2 of 2, design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+       (785 s)
+     - all 26 of 30, control 18 of 20 (1 more proved equivalent)
+     - 6, 12, 15, 24; 90, 92
+
+The survivors of the first seed 23 draw and what answers each:
+
+* 5: the magnitude compare of the red color difference c - S (``bru_tf32_add``, operand a's
+  exponent bit 7 held at 0). No locked case has a color of 2 or more. Tile 160 (colors from 2 to
+  1000) fails it.
+* 11: ``east_valid`` not gated by the core's logic reset in the reduction. The logic reset
+  asserts on a clock edge, so the east register can take a record at the edge at which the
+  reset arrives; the locked bench's resets never meet a record. Tile 152 drops the reset pin so
+  that the logic reset meets the edge that loads its third record, and the bench's check of
+  ``east_valid`` during a core reset fails on a copy of the RTL with the gate removed. A first
+  timing, one edge earlier, let the reset clear the register first and did not show it.
+* 19: the leading-one position of a pixel's y coordinate gives a wrong constant for one bit
+  position. The locked cases reach y coordinates below 2048 (x up to 4111). Tiles 163 to 173
+  put origins from 2048 to 65535; the first version, up to 65520, kept every y below 65536 and
+  left the mutant alive, so its position is bit 16, which origins of 65535 reach.
+* 22: the APB clock mux's select held at 0 at its inverter. In scan mode the APB domain then
+  takes ``clk_core`` ORed with ``clk_apb``. The bench held ``scan_mode`` at 0 throughout. The
+  scan mode reads at the end of run ``not_finite`` fail on a copy of the RTL with the mutant:
+  with ``clk_apb`` running, a read was answered after 1 or 5 core cycles in place of 2.
+* 27: the zero test of the FP16 exponent of the conic factor r, held false for one bit. No
+  locked case has r = 0 or a subnormal r. Tile 162 (r = 0, r subnormal, p subnormal) fails it.
+* 29: the far path's exponent decrement in the green color sum, bit 0 held at 0. It is used only
+  when a sum subtracts, and the locked cases have no negative color. Tile 161 (colors from -4 to
+  4) fails it.
+* 0: the clock gate enable of checkpoint bank 11 held at 1. Like survivor 12 of the default
+  draw, the bench sees only the ports, and the idle test catches it: ``make bench-idle`` on the
+  patched copy with ``tests/mutants/ckpt_gate_enable_held.patch`` applied and its bank changed
+  from 0 to 11 failed 7 of 7 runs at core edge 0 (``macro clock edge without an access on its
+  port``).
+* 96 (control): the sequencer's ``start_stage`` not cleared by the core's logic reset. During a
+  reset the record buffers are emptied at its first edge, so the start condition is 0 from then on
+  and the two-bit stage clears itself within three cycles of the logic reset; every core reset of
+  the bench holds the logic reset longer. Argued, not tested; only a logic reset of one cycle at a
+  tile's start could show it, and the short reset test (pin low over 1 to 3 edges) does not time its
+  pulse to a tile's start.
+
+Seed 17 was drawn again on 5fb3988 with the same result as on 7e8e01d (table above).
 
 Excerpt of the seed 17 draw on 7e8e01d::
 
