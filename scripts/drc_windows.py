@@ -3,8 +3,10 @@
 
 Each clip is named by the median centre of its layers' extents, leaving out the die boundary and
 shapes that run across the clip (rails and long straps), so a window drawn twice has the same
-centre. The map counts windows in a 10 x 10 grid over the die. Run with the Python that has the
-klayout module.
+centre. The map counts windows in a 10 x 10 grid over the die. With --def, it counts the cells of a
+prefix (the cells that an ECO added) whose origin lies in a window, taken as a square around its
+centre. The DEF's units are taken as 1000 to the micron. Run with the Python that has the klayout
+module.
 """
 
 import argparse
@@ -45,6 +47,9 @@ def window_centre(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("--def", dest="def_file", help="a DEF whose cells are looked for in the windows")
+    parser.add_argument("--prefix", default="eco1_", help="the names of the cells looked for")
+    parser.add_argument("--half", type=float, default=5.5, help="half the side of a window, um")
     args = parser.parse_args()
     draws = {}
     for folder in args.folders:
@@ -71,6 +76,19 @@ def main():
             shared = len(draws[names[first]] & draws[names[second]])
             print(f"shared by {names[first]} and {names[second]}: {shared}")
     print(f"all draws together: {len(union)} distinct windows")
+    if args.def_file:
+        cells = []
+        with open(args.def_file) as file:
+            for line in file:
+                match = re.match(r"\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if match and match.group(1).startswith(args.prefix):
+                    cells.append((int(match.group(2)) / 1000, int(match.group(3)) / 1000))
+        if not cells:
+            sys.exit(f"drc_windows: no placed cell named {args.prefix}* in {args.def_file}")
+        inside = [cell for cell in cells
+                  if any(abs(cell[0] - x) <= args.half and abs(cell[1] - y) <= args.half for x, y in union)]
+        print(f"cells named {args.prefix}* whose origin lies within {args.half} um of a window centre: "
+              f"{len(inside)} of {len(cells)}")
 
 
 if __name__ == "__main__":
