@@ -48,7 +48,8 @@ compared for their presence only, since they need not scale with the corner.
 Release 1.2 is made as a functional ECO on the routed databases of release 1.1. Its hand-off
 views are rebuilt from the ECO layouts of both floorplans (``make eco-handoff VARIANT=base``,
 written to ``build/eco1/handoff/VARIANT``) and read back with the same checks: in run
-eco1-layout-1 and again in release-6 (``runs/eco1.rst``), each session compared 1,294
+eco1-layout-1, in release-6 (``runs/eco1.rst``) and in the release run release-8
+(``runs/signoff_release_8.rst``), each session compared 1,294
 functional and 1,296 shift-mode port slacks with the project's own timing of the layout, with a
 largest difference of 0.000 ps at both corners on both floorplans. The pins do not change: the
 pin comparison regenerated from the ECO layouts shows the 601 west, east and south pins in place

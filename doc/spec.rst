@@ -404,7 +404,7 @@ Releases
      - dd0c692, release-5
    * - 1.2
      - ``ERROR.gradient_not_finite``, made as a functional ECO on the routed databases of 1.1
-     - 94bcf54, release-7
+     - e8e2957, release-8 (first 94bcf54, release-7, with the same layouts)
 
 Release 1.2 lets software see that a record with an infinite or NaN sum has left. The
 accumulator downstream adds such a record into the parameter gradients like any other, so a

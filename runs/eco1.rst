@@ -39,6 +39,10 @@ Runs
      - 94bcf54
      - ``make signoff RELEASE=1`` in a fresh clone of the release commit
        (``runs/signoff_release_7.rst``)
+   * - release-8
+     - e8e2957
+     - ``make signoff RELEASE=1`` in a fresh clone, under version 1.6d of the sign-off
+       installation, the floorplans one after the other (``runs/signoff_release_8.rst``)
 
 Start layouts
 -------------

@@ -53,3 +53,5 @@ eco1-record-1,base,ECO layout of release-6 (25101d5),GDS,+5.9 (func SS),0,+11.0 
 eco1-record-1,north,ECO layout of release-6 (25101d5),GDS,+12.4 (func SS),0,+9.2 (FF),none reported (incremental),0 (sign-off deck; router 0),54776,64.3,whole sign-off with --record: SIGNOFF PASS (30 checks),eco1.rst
 release-7,base,release commit 94bcf54 of release 1.2 rebuilt from a clean clone,GDS,+5.9 (func SS),0,+11.0 (FF),none reported (incremental),0 (sign-off deck; router 0),54907,58.6,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_7.rst
 release-7,north,release commit 94bcf54 of release 1.2 rebuilt from a clean clone,GDS,+12.4 (func SS),0,+9.2 (FF),none reported (incremental),0 (sign-off deck; router 0),54776,64.3,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_7.rst
+release-8,base,release commit e8e2957 of release 1.2 rebuilt from a clean clone,GDS,+5.9 (func SS),0,+11.0 (FF),none reported (incremental),0 (sign-off deck; router 0),54907,58.6,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_8.rst
+release-8,north,release commit e8e2957 of release 1.2 rebuilt from a clean clone,GDS,+12.4 (func SS),0,+9.2 (FF),none reported (incremental),0 (sign-off deck; router 0),54776,64.3,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_8.rst
