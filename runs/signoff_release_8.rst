@@ -124,4 +124,4 @@ checks whose inputs they change were run again, each with an output folder of it
    * - ``-D variant=base --only gatesim,faults --out build/so-head-base``
      - 5523db7, the same way
      - the same on base
-     - see the README's status
+     - PASS: gatesim 24 of 24 (521 s), faults 21 of 21 (124 s)
