@@ -79,3 +79,72 @@ Windows per tenth of the north die for seed 12 (north edge at the top)::
 
 No draw found a marker, so no layout changed. About three fifths of each die's windows have not
 been checked by any draw.
+
+Draws on the release 1.2 ECO layouts
+------------------------------------
+
+The ECO layouts that release-8 built (commit e8e2957) were drawn with seeds 21 and 22 beside the
+default seed of release-8's own sign-off, with ``signoff run signoff/bru_eco1.toml -D
+variant=VARIANT --only drc --seed N -j 4`` and an output folder of their own, in the release
+clone after its sign-off had passed the DRC check. The windows were listed with
+``scripts/drc_windows.py``, which with ``--def`` also counts the ECO's added gates and buffers
+(the cells named ``eco1_*``; the three new flops carry register names) whose origin lies within
+5.5 um of a drawn window's centre, about half the side of one clip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan, seed
+     - verdict
+     - windows
+     - markers judged
+     - markers in the rules that stock blocks break too (not judged)
+   * - north, default (release-8)
+     - PASS, 3 of 3 items, 1658 s
+     - 180
+     - 0
+     - 213,614
+   * - north, 21
+     - PASS, 3 of 3 items, 1324 s
+     - 180
+     - 0
+     - 213,064
+   * - north, 22
+     - PASS, 3 of 3 items, 1380 s
+     - 180
+     - 0
+     - 215,432
+   * - base, default (release-8)
+     - PASS, 3 of 3 items, 1712 s
+     - 202
+     - 0
+     - 235,371
+   * - base, 21
+     - PASS, 3 of 3 items, 1590 s
+     - 202
+     - 0
+     - 234,912
+   * - base, 22
+     - PASS, 3 of 3 items, 1446 s
+     - 202
+     - 0
+     - 233,059
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - windows shared by two draws
+     - windows of all three draws
+     - added ``eco1_*`` cells in a drawn window
+   * - north (default, 21, 22)
+     - 72, 88 and 82
+     - 345 of 900 (38%)
+     - 39 of 43
+   * - base (default, 21, 22)
+     - 86, 92 and 88
+     - 388 of 1008 (38%)
+     - 38 of 44
+
+No draw found a marker. About three fifths of each ECO layout's windows, and 4 and 6 of the
+added cells, lie in no drawn window.
