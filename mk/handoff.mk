@@ -104,9 +104,10 @@ handoff-readback: $(HANDOFF_READBACKS)
 
 handoff-readback $(HANDOFF_READBACKS): PNR_THREADS = $(HANDOFF_THREADS)
 
-# The fast view must lie below the slow one in every delay table, clock insertion included: a
-# view written in a session that also held the slow corner would carry its delays and hide hold
-# misses at the top. handoff-corners runs the check again on the views as they stand.
+# The fast view must lie below the slow one in every delay, transition, clock insertion and
+# minimum period: a view written in a session that also held the slow corner can carry slow
+# figures (the layout tool's kept the slow minimum periods) and hide misses at the top.
+# handoff-corners runs the check again on the views as they stand.
 .PHONY: handoff-corners
 
 $(HANDOFF_WORK)/corners.rpt: scripts/check_view_corners.py $(HANDOFF_DIR)/bru_top_SS.lib $(HANDOFF_DIR)/bru_top_FF.lib

@@ -221,12 +221,15 @@ def main():
         failures.append("arcs in one view only: %s" % sorted(set(slow) ^ set(fast))[:5])
 
     compared = 0
+    periods = 0
     worst = (0.0, None)
     for key in sorted(set(slow) & set(fast)):
         kind, table = key[2], key[5]
-        if not ((table in DELAY_TABLES and kind in DELAY_TYPES) or (table in PERIOD_TABLES and kind in PERIOD_TYPES)):
+        period = table in PERIOD_TABLES and kind in PERIOD_TYPES
+        if not (period or (table in DELAY_TABLES and kind in DELAY_TYPES)):
             continue
         compared += 1
+        periods += period
         index_1, index_2, slow_values = slow[key]
         points = [(x, y) for x in (index_1 or [0.0]) for y in (index_2 or [0.0])]
         for (x, y), slow_value in zip(points, slow_values):
@@ -242,9 +245,12 @@ def main():
                     "/".join(key), fast_value, ratio, slow_value, args.most))
                 break
 
-    if compared == 0:
-        failures.append("no table to compare")
-    print("view corners: %s against %s, %d pins, %d tables compared" % (args.fast, args.slow, len(fast_pins), compared))
+    if compared == periods:
+        failures.append("no delay table to compare")
+    if periods == 0:
+        failures.append("no minimum period to compare")
+    print("view corners: %s against %s, %d pins, %d tables compared, %d of them minimum periods" % (
+        args.fast, args.slow, len(fast_pins), compared, periods))
     if worst[1] is not None:
         print("highest fast to slow ratio %.3f at %s (%g against %g)" % (worst[0], "/".join(worst[1]), worst[2], worst[3]))
     for failure in failures[:20]:
