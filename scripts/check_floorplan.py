@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--variant", required=True, choices=["base", "north"])
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--spare-prefix", help="name prefix of spare cells: counted in utilization, no chain members")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     options = parser.parse_args()
 
@@ -336,6 +337,10 @@ def main():
     # scan chains
     pattern = settings["scan_flop_pattern"].replace("*", ".*")
     scan_flops = {name for name, (master, _) in cells.items() if re.fullmatch(pattern, master)}
+    if options.spare_prefix:
+        spare_flops = {name for name in scan_flops if plain(name).startswith(options.spare_prefix)}
+        scan_flops -= spare_flops
+        print(f"spare flops {len(spare_flops)}, left out of the chains")
     sync_first = re.compile(settings["sync_first_stage_regexp"])
     count = int(number(settings, "scan_chain_count"))
     repeaters = {name for name, (master, _) in cells.items() if re.match(r"(BUF|INV|HB)", master)}

@@ -9,7 +9,9 @@ With --eco-start, FLOW_DIR holds an ECO's stages on a routed start layout (1_pat
 final, final_shift_slow, final_shift_fast): the router figures come from the ECO's detailed route
 and final check, the overflow from the ECO's incremental global route, the shift-mode hold from
 one session a corner, and the power-grid check from the start layout's folder, since the ECO
-keeps the grid.
+keeps the grid. With --spares as well, FLOW_DIR holds the spare stage (1_place, spare_route,
+15_fill, final): the router figures and the global-route warnings come from the scratch session
+that routed the tie nets.
 """
 
 import argparse
@@ -195,15 +197,15 @@ def marker_count(path):
     return markers
 
 
-def check_router(flow_dir, reports, report, findings, eco=False):
-    stages = ("15_fill",) if eco else ("12_detail_route", "13_shift_repair", "14_func_repair")
+def check_router(flow_dir, reports, report, findings, eco=False, spares=False):
+    stages = ("spare_route",) if spares else ("15_fill",) if eco else ("12_detail_route", "13_shift_repair", "14_func_repair")
     for stage in stages:
         path = os.path.join(flow_dir, stage + ".log")
         count = last_router_count(path)
         report(f"router violations after {stage}", str(count), path)
         if count:
             findings.append(Finding("layout-router-drc", "routing", "rules/*", f"{count} router violations in {path}"))
-    names = ("eco_route_drc.rpt", "final_drc.rpt") if eco else \
+    names = ("spare_route_drc.rpt", "final_drc.rpt") if spares else ("eco_route_drc.rpt", "final_drc.rpt") if eco else \
         ("route_drc_final.rpt", "route_drc_shift.rpt", "route_drc_func.rpt", "final_drc.rpt")
     for name in names:
         path = os.path.join(reports, name)
@@ -233,13 +235,19 @@ def check_overflow(flow_dir, reports, report, findings):
             findings.append(Finding("layout-route-overflow", None, None, f"congestion reported in {congestion}"))
 
 
-def check_eco_overflow(flow_dir, report, findings):
-    path = os.path.join(flow_dir, "1_patch.log")
+def check_eco_overflow(flow_dir, report, findings, spares=False):
+    path = os.path.join(flow_dir, "spare_route.log" if spares else "1_patch.log")
     text = read_text(path)
     runs = re.findall(r"^\[INFO LPN-0001\] global_route: wall", text, re.MULTILINE)
-    if len(runs) < 2:
-        raise Unreadable(f"{path} holds {len(runs)} of the incremental global route's two steps")
+    if len(runs) < (1 if spares else 2):
+        raise Unreadable(f"{path} holds {len(runs)} of the global route's steps")
     warnings = re.findall(r"^\[(?:WARNING|ERROR) GRT-\d+\].*$", text, re.MULTILINE)
+    if spares:
+        # the scratch session holds no timing views, which the router says of itself
+        warnings = [line for line in warnings if "Timing is not available" not in line]
+        congestion = os.path.join(flow_dir, "reports", "spare_congestion.rpt")
+        if os.path.isfile(congestion) and os.path.getsize(congestion):
+            findings.append(Finding("layout-route-overflow", None, None, f"congestion reported in {congestion}"))
     report("incremental global-route warnings", str(len(warnings)), path)
     if warnings:
         findings.append(Finding("layout-route-overflow", None, None, f"{path}: {warnings[-1]}"))
@@ -424,6 +432,7 @@ def main():
                                                           "platforms/asap7/lef"))
     parser.add_argument("--macro-prefix", default="fake")
     parser.add_argument("--eco-start", help="the start layout's folder when FLOW_DIR holds an ECO's stages")
+    parser.add_argument("--spares", action="store_true", help="FLOW_DIR holds the spare stage")
     options = parser.parse_args()
     eco = options.eco_start is not None
 
@@ -438,8 +447,8 @@ def main():
     checks = (
         lambda: check_timing(reports, report, findings, eco),
         lambda: check_electrical(reports, report, findings),
-        lambda: check_router(options.flow_dir, reports, report, findings, eco),
-        (lambda: check_eco_overflow(options.flow_dir, report, findings)) if eco else
+        lambda: check_router(options.flow_dir, reports, report, findings, eco, options.spares),
+        (lambda: check_eco_overflow(options.flow_dir, report, findings, options.spares)) if eco else
         (lambda: check_overflow(options.flow_dir, reports, report, findings)),
         lambda: check_power_grid(options.eco_start if eco else options.flow_dir, report, findings),
         lambda: check_constraints(options.flow_dir, report, findings, eco),

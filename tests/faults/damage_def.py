@@ -204,6 +204,18 @@ def lengthen_chain(path, chain, percent, count):
     print(f"damage_def: chain {chain} of {length} flops takes {extra} more from the tails of chains {donors}")
 
 
+def drop_group(path, group):
+    # the group's cells and its tie net go, as if the group had never been placed
+    prefix = group + "_"
+
+    def edit(section, lines):
+        name = name_of(lines)
+        if section in ("COMPONENTS", "NETS") and name.startswith(prefix):
+            return []
+        return lines
+    rewrite(path, edit)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path")
@@ -224,6 +236,8 @@ def main():
     chain_command.add_argument("--chain", type=int, default=0)
     chain_command.add_argument("--percent", type=int, required=True)
     chain_command.add_argument("--chains", type=int, default=8)
+    group_command = commands.add_parser("spare-group")
+    group_command.add_argument("name")
     options = parser.parse_args()
 
     if options.command == "crowd":
@@ -234,6 +248,8 @@ def main():
         place_one(options.def_path, "COMPONENTS", options.name, options.dx, options.dy, options.orient)
     elif options.command == "pin":
         place_one(options.def_path, "PINS", options.name, options.dx, options.dy)
+    elif options.command == "spare-group":
+        drop_group(options.def_path, options.name)
     else:
         lengthen_chain(options.def_path, options.chain, options.percent, options.chains)
 

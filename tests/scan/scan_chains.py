@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=5.0, help="percent")
     parser.add_argument("--added", help="file naming the flops put into the chains after stitching, "
                         "as by an ECO, one a line")
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which belong to no chain")
     parser.add_argument("--include", required=True, help="chain table for the bench")
     parser.add_argument("--wrappers", required=True, help="flavour wrappers for the bench")
     parser.add_argument("--report", required=True)
@@ -188,6 +189,10 @@ def main():
         errors.append("cells without a model: " + " ".join(sorted(unknown)))
 
     scan_flops = sorted(name for name, master in masters.items() if SCAN_FLOP.match(master))
+    spares = []
+    if arguments.spare_prefix:
+        spares = [name for name in scan_flops if name.lstrip("\\").startswith(arguments.spare_prefix)]
+        scan_flops = [name for name in scan_flops if name not in spares]
     count = len(scan_flops)
     chains = []
     for chain in range(arguments.chains):
@@ -207,6 +212,9 @@ def main():
             if flop in owners:
                 errors.append(f"{flop} is on chains {owners[flop]} and {chain}")
             owners[flop] = chain
+    for flop in spares:
+        if flop in owners:
+            errors.append(f"spare flop {flop} is on chain {owners[flop]}")
     if all(result is not None for result in chains):
         missing = [flop for flop in scan_flops if flop not in owners]
         if missing:
@@ -270,6 +278,8 @@ def main():
     Path(arguments.wrappers).write_text("`timescale 1ns/10ps\n\n" + "\n".join(wrappers))
 
     report = [f"netlist {arguments.netlist}", f"scan flops {count}"]
+    if arguments.spare_prefix:
+        report.append(f"spare flops {len(spares)}, on no chain")
     for chain, result in enumerate(chains):
         if result is None:
             report.append(f"chain {chain} broken")
