@@ -43,7 +43,8 @@ $(SPARE_DIR)/spare_scratch.sum: flow/spare_route.tcl flow/settings.tcl flow/plat
 	$(call content_hash,VARIANT=$(VARIANT) LANES=$(LANES))
 
 $(SPARE_DIR)/spare_scratch.def: $(SPARE_DIR)/spare_scratch.sum
-	FLOW_DIR=$(SPARE_DIR) $(PNR_RUN) flow/spare_route.tcl > $(SPARE_DIR)/spare_route.log 2>&1 \
+	FLOW_DIR=$(SPARE_DIR) ROUTE_DEF=$(SPARE_DIR)/spare_placed.def ROUTE_OUT=$@ ROUTE_REPORT=spare_route_drc.rpt \
+	    $(PNR_RUN) flow/spare_route.tcl > $(SPARE_DIR)/spare_route.log 2>&1 \
 	    || { tail -30 $(SPARE_DIR)/spare_route.log; exit 1; }
 	@grep -q "violation type" $(SPARE_DIR)/reports/spare_route_drc.rpt 2>/dev/null \
 	    && { echo "router markers on the tie nets: $(SPARE_DIR)/reports/spare_route_drc.rpt"; rm $@; exit 1; } || true
@@ -136,3 +137,58 @@ runs/bru_spares_$(VARIANT).png: $(SPARE_DIR)/final.odb flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(SPARE_DIR)/final.def --lef $(SPARE_LEFS) --out $@ \
 	    --mark 'spare_*' --mark-label "spare cells" > $(SPARE_DIR)/picture.log 2>&1 || { tail -20 $(SPARE_DIR)/picture.log; exit 1; }
 	@cat $(SPARE_DIR)/picture.log
+
+# Trial metal-only change on a copy of each spare layout, judged by the sign-off's logic, timing,
+# layout and decks groups. It is not released and not part of make signoff.
+TRIAL_DIR := $(BUILD)/spares_trial/$(VARIANT)
+
+.PHONY: spares-trial spares-trial-paths spares-trial-signoff
+
+$(TRIAL_DIR)/pick.tcl: $(SPARE_DIR)/final.odb scripts/spare_trial_pick.py scripts/check_spares.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_trial_pick.py --def $(SPARE_DIR)/final.def --lef $(SPARE_LEFS) --tcl $@
+
+$(TRIAL_DIR)/1_trial.odb: $(TRIAL_DIR)/pick.tcl flow/spare_trial.tcl
+	FLOW_DIR=$(TRIAL_DIR) TRIAL_START_DB=$(SPARE_DIR)/final.odb TRIAL_PICK=$< \
+	    $(PNR_RUN) flow/spare_trial.tcl > $(TRIAL_DIR)/1_trial.log 2>&1 || { tail -30 $(TRIAL_DIR)/1_trial.log; exit 1; }
+	@cat $(TRIAL_DIR)/reports/spare_trial.rpt
+
+$(TRIAL_DIR)/trial_scratch.def: $(TRIAL_DIR)/1_trial.odb flow/spare_route.tcl
+	FLOW_DIR=$(TRIAL_DIR) ROUTE_DEF=$(TRIAL_DIR)/trial_placed.def ROUTE_NETS=$(TRIAL_DIR)/trial_nets.txt ROUTE_OUT=$@ \
+	    ROUTE_REPORT=trial_route_drc.rpt $(PNR_RUN) flow/spare_route.tcl > $(TRIAL_DIR)/trial_route.log 2>&1 \
+	    || { tail -30 $(TRIAL_DIR)/trial_route.log; exit 1; }
+	@grep -q "violation type" $(TRIAL_DIR)/reports/trial_route_drc.rpt 2>/dev/null \
+	    && { echo "router markers on the touched nets: $(TRIAL_DIR)/reports/trial_route_drc.rpt"; rm $@; exit 1; } || true
+
+$(TRIAL_DIR)/trial_wiring.tcl: $(TRIAL_DIR)/trial_scratch.def scripts/spare_ties.py
+	$(PYTHON) scripts/spare_ties.py --scratch $< --nets $(TRIAL_DIR)/trial_nets.txt --tcl $@
+
+$(TRIAL_DIR)/15_fill.odb: $(TRIAL_DIR)/trial_wiring.tcl flow/spare_trial_route.tcl
+	FLOW_DIR=$(TRIAL_DIR) $(PNR_RUN) flow/spare_trial_route.tcl > $(TRIAL_DIR)/15_fill.log 2>&1 || { tail -30 $(TRIAL_DIR)/15_fill.log; exit 1; }
+
+$(TRIAL_DIR)/final.odb: $(TRIAL_DIR)/15_fill.odb flow/final.tcl constraints/bru_func.sdc
+	FLOW_DIR=$(TRIAL_DIR) $(PNR_RUN) flow/final.tcl > $(TRIAL_DIR)/final.log 2>&1 || { tail -30 $(TRIAL_DIR)/final.log; exit 1; }
+
+$(TRIAL_DIR)/final.gds: $(TRIAL_DIR)/final.odb flow/stream.py flow/stream_inputs.tcl flow/platform.tcl
+	$(PYTHON_EXE) flow/stream.py --def $(TRIAL_DIR)/final.def $(STREAM_INPUTS) --out $@ > $(TRIAL_DIR)/stream.log 2>&1 \
+	    || { tail -20 $(TRIAL_DIR)/stream.log; exit 1; }
+
+spares-trial: $(TRIAL_DIR)/final.gds
+
+# slack of the touched paths before (the spare layout) and after (the trial) at both corners
+spares-trial-paths: $(TRIAL_DIR)/final.odb flow/spare_trial_paths.tcl
+	for corner in slow fast; do \
+	  for side in before after; do \
+	    dir=$$(test $$side = before && echo $(SPARE_DIR) || echo $(TRIAL_DIR)); \
+	    FLOW_DIR=$$dir PATHS_CORNER=$$corner TRIAL_PICK=$(TRIAL_DIR)/pick.tcl PATHS_REPORT=$(TRIAL_DIR)/reports/paths_$${side}_$$corner.rpt \
+	      $(PNR_RUN) flow/spare_trial_paths.tcl > $(TRIAL_DIR)/paths_$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(TRIAL_DIR)/paths_$${side}_$$corner.log; exit 1; }; \
+	    echo "== $$side, $$corner"; cat $(TRIAL_DIR)/reports/paths_$${side}_$$corner.rpt; \
+	  done; \
+	done
+
+spares-trial-signoff: $(TRIAL_DIR)/final.gds
+	$(SIGNOFF) run signoff/bru_spares_trial.toml -D variant=$(VARIANT) \
+	    -D trial_flop=$$(sed -n 's/^set trial_flop //p' $(TRIAL_DIR)/pick.tcl) -j $(SIGNOFF_RUN_JOBS) --only logic,timing,layout,decks \
+	    --out $(BUILD)/signoff/bru-spares-trial-$(VARIANT) > $(BUILD)/signoff-trial-$(VARIANT).log 2>&1; rc=$$?; \
+	    tail -5 $(BUILD)/signoff-trial-$(VARIANT).log; exit $$rc
