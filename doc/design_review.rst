@@ -250,3 +250,72 @@ sign-off of both ECO layouts, which passed.
      - the ECO stage's start comparison, which passed on every rebuild (eco1-layout-1 on a
        replaced machine, release-6 in a fresh clone), and its planted fault
        ``start_layout_differs``, which made it fail
+
+Spare cells
+-----------
+
+The spare-cell release was reviewed against the statement of work and its plan. Utilization
+(about 115 um\ :sup:`2` of spares, base 58.6% to about 58.7% and north 64.3% to about 64.4%),
+power, the SLVT share and the tied pins in timing analysis (a TIELO output is a constant, so a
+tied pin starts no path) were recomputed without a fault. The spare layouts of both floorplans
+come from the spare stage on the rebuilt release 1.2 layouts (``runs/spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - the plan held the release to every release 1.2 target, and ECO 1 allows at most 200
+       added cells. About 57 clusters of 16 cells (1% of 91,800) add about 900, so
+       ``cells_added`` fails on both floorplans
+     - high
+     - the release has its own bound: cells added equal to the spare map's count, at most 1,500
+       per floorplan. The 200 cells were ECO 1's own bound
+     - spare sign-off ``frozen`` and its ``cells_added`` goal on both floorplans, and the spare
+       check (``make spares-check``), which compares the cells added with the spare map
+       (1,338 base, 1,202 north)
+   * - P2
+     - placing spares into routed layouts disturbs live wiring, and nothing can repair it. The
+       router also moves neighbours and clock trunks whatever their wire type. At SS a detour
+       costs about 0.9 ps per um, so 7 um on one critical net uses base's +5.9 ps of setup,
+       and a moved trunk eats north's +9.2 ps of hold at FF. Start cells may not be resized, so
+       such a miss can't be closed
+     - high
+     - only the tie nets are routed, in a scratch session from the DEF with every start net
+       held as special wiring, and their wiring is copied back. Sites need free M1 and M2 pin
+       access, nets rerouted is 0, and the top routing layer stays M7
+     - spare sign-off ``frozen`` (``nets_rerouted`` 0), the spare check (start wiring of every
+       start net unchanged) and slack in both modes at SS and FF against release 1.2's, in
+       ``runs/spares.rst``
+   * - P3
+     - a spare 40 um from the net adds about 80 um of wire: about 35 ps on the live driver,
+       45 ps in the spare and 9 ps of wire at SS, roughly 90 ps, against about 15 ps for a spare
+       beside the net. The choice of flavour moves only 5 to 10 ps
+     - medium
+     - small groups (INV, NAND2, NOR2, BUF of drive 4 and TIELO) within 20 um of every
+       standard cell, full clusters within 40 um, for at most about 450 um\ :sup:`2` more
+     - the spare check's reach per cell type on both spare layouts, which fails on a layout
+       with one group removed (planted fault ``spare_group_removed``)
+   * - P4
+     - a metal-only trial judged by ``frozen`` alone compares only cells and places. A live net
+       left shorted to a TIELO by an old tie wire, a spare pin left unrouted, or an extra load
+       that breaks the 5.9 ps path would all be recorded as a success
+     - medium
+     - the trial changes no function, so it is judged by the sign-off's logic, timing, layout
+       and decks groups against the same netlist, with the base layers kept and the new clock
+       sink listed, and the slack of the touched paths and the nets rerouted are recorded
+     - the trial's sign-off run on a copy of each floorplan (``make spares-trial-signoff``), in
+       ``runs/spares.rst``
+   * - P5
+     - a later metal-only release that inherits every target of this one uses one gate of the
+       only cluster that covers some cells, so reach to a complete cluster fails
+     - low
+     - reach is a figure delivered with this release, per cell type to the nearest unused
+       spare. A later release reports it again from its own spare map and does not hold it
+     - the spare map (``doc/spare_map.rst``) and the reach report of the spare check, which
+       counts only spares whose inputs are all tied and outputs open

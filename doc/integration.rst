@@ -427,6 +427,91 @@ polarities are the same (runs scan-shift-base-3 and scan-shift-north-3, layout-1
      - 2,472 each
      - true
 
+Spare cells
+-----------
+
+From release 1.3 both floorplans carry spare groups for fixes that change only metal and vias.
+A full cluster holds 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``XNOR2x1``, 2 ``BUFx4``, 2 ``SDFHx1``, a ``TIELOx1`` and a ``TIEHIx1``, and a small
+group an ``INVx1``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx4`` and a ``TIELOx1``. Instances are
+named ``spare_cNN_TYPE_K`` (clusters) and ``spare_sNNN_TYPE_K`` (small groups), and each group's
+TIELO drives the net ``spare_cNN_lo`` or ``spare_sNNN_lo``. Every input of a spare, the flops'
+clock, D, SI and SE included, is on that net, every output is open, and the spares and tie nets
+are marked don't-touch. The spare flops are on no scan chain and no clock leaf.
+
+Reach is given per cell type as the largest Manhattan distance from a start cell's centre to the
+centre of the nearest unused spare of that type (``make spares-check``, run spares-layout-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - target
+     - base
+     - north
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 20 um
+     - 19.7 um
+     - 19.8 um
+   * - ``BUFx4``
+     - 20 um
+     - 19.8 um
+     - 19.8 um
+   * - ``TIELOx1``
+     - 20 um
+     - 19.9 um
+     - 19.8 um
+   * - ``AOI22x1``, ``OAI22x1``
+     - 40 um
+     - 39.7 um
+     - 38.2 um
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 40 um
+     - 39.1 um
+     - 38.7 um
+   * - ``SDFHx1``
+     - 40 um
+     - 39.4 um
+     - 38.9 um
+   * - ``TIEHIx1``
+     - 40 um
+     - 38.8 um
+     - 38.2 um
+
+A spare counts as unused only while its inputs are all on its group's tie net and its outputs
+are open. A release that uses spares reports the reach again from its own spare map, and does
+not hold these figures.
+
+A metal-only change uses the spares as the trial of release 1.3 did (``make spares-trial``):
+
+#. Take the nearest unused spare of the type the fix needs from the map below.
+#. In a copy of the routed database, clear the don't-touch mark of the spare and of its tie net,
+   move the used pins from the tie net to their live nets, and remove the wires of every net
+   whose pins changed (the tie net included, so that no old tie wire is left on a used pin).
+#. Route those nets alone in a session read from the DEF, with every other net held as special
+   wiring (``flow/spare_route.tcl`` with the list of nets), and copy their wiring back.
+#. Write the final database and GDS, and judge the result with the sign-off's logic, timing,
+   layout and decks groups against the netlist of the change, with the base layers frozen and
+   any new clock sink listed as an exception.
+
+The trial hung a NAND2 on a live net and a spare flop on a clock leaf on each floorplan, and
+rerouted three nets each (``runs/spares.rst``).
+
+The hand-off views of release 1.3 are rebuilt from the spare layouts (``make spares-handoff
+VARIANT=base``, written to ``build/spares/handoff/VARIANT``) and read back with the checks above.
+In run spares-layout-1 every session compared 1,294 functional and 1,296 shift-mode port slacks
+with a largest difference of 0.000 ps on both floorplans, and the fast timing view's highest
+ratio to the slow one is 0.648 on base and 0.655 on north. The spares add no port, and the pin
+comparison regenerated from the spare layouts shows the 601 west, east and south pins in place
+and the 81 north pins in order.
+
+Spare map
+~~~~~~~~~
+
+The places are the centres of each group's cells, in um from the die's lower left corner.
+
+.. include:: spare_map.rst
+
 North floorplan
 ---------------
 

@@ -359,6 +359,102 @@ West and east pins lie at fixed coordinates inside the part of the edge that bot
 centred on the band, and south pins at fixed coordinates, so the north variant keeps them
 exactly. North pins keep their order and move with the edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Both floorplans carry spare cells for fixes that change only metal and vias. They are placed
+into the free sites of the routed release 1.2 layouts by the spare stage (``make spares``), so
+no start cell or start wire moves. There are two kinds of group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - reach
+   * - full cluster
+     - 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+       ``XNOR2x1``, 2 ``BUFx4``, 2 ``SDFHx1``, ``TIELOx1``, ``TIEHIx1`` (16 cells)
+     - within 40 um of every standard cell
+   * - small group
+     - ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``BUFx4``, ``TIELOx1`` (5 cells)
+     - within 20 um of every standard cell
+
+Reach is the Manhattan distance between cell centres, from each start cell to the nearest
+unused spare of each type, where a cluster's inverters, gates and buffers count for the small
+types too. A spare wired in from 40 um away adds about 80 um of wire, out and back, which costs
+about 35 ps on the live driver, 45 ps in the spare and 9 ps of wire at SS, or roughly 90 ps,
+against about 15 ps for a spare beside the net. The cells most fixes need (inverters, 2-input
+gates and buffers) are therefore kept within 20 um, and the rest within 40 um. The drive is the
+smallest one the layout allows, except the buffers, whose drive of 4 can repair a slow net.
+
+The mix follows the function histogram of the patched netlist (76,124 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - share of cells
+     - spares that build it
+   * - flops
+     - 26.0%
+     - ``SDFHx1`` (a lost or added register)
+   * - inverters
+     - 19.1%
+     - ``INVx1``
+   * - AND-OR and OR-AND gates (AO32, AO21, AO22, OA21, OA22 and larger)
+     - 26.9%
+     - ``AOI22x1`` and ``OAI22x1`` with an inverter, an input tied for the 21 forms, or
+       ``NAND2x1`` and ``NOR2x1`` in two levels
+   * - AND and OR gates, 2 to 5 inputs
+     - 12.8%
+     - ``NAND2x1`` and ``NOR2x1`` with an inverter
+   * - full adders, majority, XOR and XNOR
+     - 8.6%
+     - ``XOR2x1`` and ``XNOR2x1``
+   * - NAND, NOR, AOI and OAI
+     - 6.2%
+     - ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``
+   * - buffers
+     - 0.3% (hold and repair buffers come later, in the layout)
+     - ``BUFx4``
+
+Clock gates and tie cells make up the last 0.1%. The mix is kept as planned.
+
+Each group takes the threshold flavour (RVT or LVT) that most start cells within 10 um of its
+place use. SLVT is kept for the last repair of the routed design and is never used for spares.
+
+Groups sit on regular grids over the areas where standard cells are placed. The central band is
+the widest stretch of the core that no macro row crosses. It carries two diamond lattices, with
+rows R apart and points 2R apart, alternate rows offset by R, which leave no point farther than R
+from a lattice point: R is 15 um for small groups and 33 um for clusters. That leaves 5 to 7 um
+for the spread of a group (its cells lie within 5 um of its first cell) and for the move from a
+lattice point to free sites. The channels between the macro columns and the areas beside the
+smaller macros carry levels counted from the core edge inwards, every 22 um for small groups
+and every 58 um for clusters, with one group in each gap at a level, or several 2R apart where a
+gap is wider. A group that adds no reach is taken out again, and a group is added where a start
+cell is still beyond reach.
+
+A group uses free sites only, outside the macro halos (the rows are cut 1 um around each macro)
+and off the tap cells and their column in the rows above and below. The block has no pin
+placement blockages. No start M1 wire may lie over a spare cell, each spare pin needs at least
+two M2 tracks free of start wiring over it, and the M2 shapes of the flops and XOR gates must
+stand 36 nm clear of start M2, so that the ties and later fixes can reach the pins.
+
+Every spare input, the flops' D, SI, SE and clock pins included, is tied low by its group's
+TIELO, so every spare output is a known constant. The cluster's TIEHI is left for fixes that
+need a 1, and every output is left open. Spare flops are therefore no clock sinks and no chain
+members: their clock pins are held low off the tree and their scan inputs are tied, so the clock
+tree and the 8 chains are unchanged. Only the tie nets are routed. The routing session reads the
+placed layout from its DEF, turns every other net into special wiring with its own shapes so
+that the router can neither move nor repair it, routes the tie nets and copies their wiring
+back into the database. The top routing layer stays M7. Every spare and tie net is marked
+don't-touch.
+
+With the spares counted, utilization rises by about 0.2 points on each floorplan (142 um\ :sup:`2`
+of spares on base, 127 um\ :sup:`2` on north). The spare map of each floorplan, with the
+groups' places and cells, is in the integration notes.
+
 Power
 -----
 
@@ -405,6 +501,9 @@ Releases
    * - 1.2
      - ``ERROR.gradient_not_finite``, made as a functional ECO on the routed databases of 1.1
      - e8e2957, release-8 (first 94bcf54, release-7, with the same layouts)
+   * - 1.3
+     - spare cells for metal-only changes, placed into the routed layouts of 1.2
+     - not yet released (see the README)
 
 Release 1.2 lets software see that a record with an infinite or NaN sum has left. The
 accumulator downstream adds such a record into the parameter gradients like any other, so a
@@ -466,3 +565,37 @@ the added clock sinks as the listed exceptions.
      - at most 220 mW
    * - every other target
      - as for release 1.1
+
+Release 1.3 adds the spare cells described in the floorplan section (Spare cells) to the routed
+release 1.2 layouts of both floorplans. Function, ports, record format and latency, registers,
+scan chains and the clock tree stay as in release 1.2. The release 1.1 flow and the ECO 1 stage
+stay as they are, so make rebuilds the release 1.2 layouts, and each rebuilt final DEF and GDS
+is compared with the checksums recorded by the run that first built them
+(``runs/spares_start.sha256``, run spares-start-1) before any spare is placed.
+
+The spare layouts are signed off by a configuration of their own with the locked limits, release
+1.2's design description and its patched netlist. Its frozen set is the release 1.2 layout's
+ports, pins, pin order, outline, placement and clock tree, with the spare cells and tie nets as
+the only exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.3 target
+     - limit, each floorplan
+   * - start cells moved, removed or resized
+     - none
+   * - nets rerouted
+     - none
+   * - cells added
+     - the spare map's count, at most 1,500
+   * - reach to the nearest unused spare
+     - 20 um for INV, NAND2, NOR2, BUF and TIELO, 40 um for the rest
+   * - utilization with the spares
+     - at most 60% base, 66% north
+   * - hold cells
+     - no more than release 1.2 (3,768 base, 3,273 north)
+   * - workload power at SS
+     - at most 220 mW
+   * - setup and hold in both modes at SS and FF, IR drop, pins, chains
+     - as for release 1.2

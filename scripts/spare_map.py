@@ -62,7 +62,7 @@ def main():
         totals = Counter(master.rsplit("_ASAP7", 1)[0] for cells in groups.values() for master, _, _ in cells)
         clusters = sum(1 for name in groups if name.startswith("spare_c"))
         title = f"Floorplan {variant}"
-        lines += [title, "~" * len(title), "",
+        lines += [title, "^" * len(title), "",
                   f"{clusters} full clusters and {len(groups) - clusters} small groups, "
                   f"{sum(totals.values())} cells.", ""]
         header = ("type", "cells")
