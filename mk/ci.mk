@@ -8,7 +8,7 @@ CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-i
                 eco-model-test eco-bench eco-bench-idle eco-bench-reset eco-function
 CI_FLOW      := final
 CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv \
-                eco-layout-base eco-equiv eco-scan-shift eco-views-base
+                eco-layout-base eco-equiv eco-scan-shift eco-views-base spares-layout-base spares-check-base
 CI_STEPS     := $(CI_TESTS) $(CI_FLOW) $(CI_AFTER)
 
 .PHONY: test ci signoff-function check-outline check-slvt
@@ -35,6 +35,16 @@ eco-layout-base:
 .PHONY: eco-views-base
 eco-views-base:
 	$(MAKE) VARIANT=base handoff-views-again HANDOFF_FROM=$(BUILD)/eco1/base HANDOFF_DIR=$(BUILD)/eco1/handoff/base
+
+# the spare stage on the base ECO 1 layout, after the comparison with the spare start checksums,
+# and the spare check against the committed spare map; the spare netlist's equivalence and scan
+# shift run in make signoff
+.PHONY: spares-layout-base spares-check-base
+spares-layout-base:
+	$(MAKE) VARIANT=base spares-final
+
+spares-check-base:
+	$(MAKE) VARIANT=base spares-check
 
 # outline and pins of the routed design against the flow's settings
 check-outline: $(CI_FLOW)
