@@ -192,3 +192,8 @@ spares-trial-signoff: $(TRIAL_DIR)/final.gds
 	    -D trial_flop=$$(sed -n 's/^set trial_flop //p' $(TRIAL_DIR)/pick.tcl) -j $(SIGNOFF_RUN_JOBS) --only logic,timing,layout,decks \
 	    --out $(BUILD)/signoff/bru-spares-trial-$(VARIANT) > $(BUILD)/signoff-trial-$(VARIANT).log 2>&1; rc=$$?; \
 	    tail -5 $(BUILD)/signoff-trial-$(VARIANT).log; exit $$rc
+
+# pin positions of both spare layouts, for the change order's record
+.PHONY: spares-handoff-pins
+spares-handoff-pins: scripts/compare_pins.py
+	$(PYTHON) scripts/compare_pins.py $(SPARE_BUILD)/base/final.def $(SPARE_BUILD)/north/final.def --out runs/pins_base_north.rst
