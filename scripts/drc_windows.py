@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="a DEF whose cells are looked for in the windows")
     parser.add_argument("--prefix", default="eco1_", help="the names of the cells looked for")
     parser.add_argument("--half", type=float, default=5.5, help="half the side of a window, um")
+    parser.add_argument("--groups", help="regular expression whose first group names a cell's group; "
+                                         "lists the groups with a cell outside every drawn window")
     args = parser.parse_args()
     draws = {}
     for folder in args.folders:
@@ -78,17 +80,29 @@ def main():
     print(f"all draws together: {len(union)} distinct windows")
     if args.def_file:
         cells = []
+        names = []
         with open(args.def_file) as file:
             for line in file:
                 match = re.match(r"\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if match and match.group(1).startswith(args.prefix):
                     cells.append((int(match.group(2)) / 1000, int(match.group(3)) / 1000))
+                    names.append(match.group(1))
         if not cells:
             sys.exit(f"drc_windows: no placed cell named {args.prefix}* in {args.def_file}")
         inside = [cell for cell in cells
                   if any(abs(cell[0] - x) <= args.half and abs(cell[1] - y) <= args.half for x, y in union)]
         print(f"cells named {args.prefix}* whose origin lies within {args.half} um of a window centre: "
               f"{len(inside)} of {len(cells)}")
+        if args.groups:
+            groups = {}
+            for name, cell in zip(names, cells):
+                match = re.match(args.groups, name)
+                if not match:
+                    sys.exit(f"drc_windows: {name} names no group")
+                groups.setdefault(match.group(1), []).append(cell in inside)
+            left = sorted(group for group, found in groups.items() if not all(found))
+            print(f"groups with every cell in a drawn window: {len(groups) - len(left)} of {len(groups)}")
+            print("groups left unchecked: " + " ".join(left))
 
 
 if __name__ == "__main__":
