@@ -63,3 +63,35 @@ bru-north,synth_cells,75013
 bru-north,throughput_efficiency,0.999781
 bru-north,timed_endpoints,88120
 bru-north,wire_length_um,1.07619e+06
+bru-spares-base,bench_cycles,538486
+bru-spares-base,bench_ideal_cycles,538368
+bru-spares-base,cell_area_um2,14685.7
+bru-spares-base,core_area_um2,93665.2
+bru-spares-base,die_area_um2,95339.4
+bru-spares-base,excepted_endpoints,194
+bru-spares-base,exceptions,12
+bru-spares-base,hold_slack_ns,0.011018
+bru-spares-base,max_delays_ns,10.9
+bru-spares-base,period_ns,0.9
+bru-spares-base,power_mw,195.259
+bru-spares-base,setup_slack_ns,0.005851
+bru-spares-base,synth_cells,76124
+bru-spares-base,throughput_efficiency,0.999781
+bru-spares-base,timed_endpoints,88132
+bru-spares-base,wire_length_um,1.10976e+06
+bru-spares-north,bench_cycles,538486
+bru-spares-north,bench_ideal_cycles,538368
+bru-spares-north,cell_area_um2,14562.1
+bru-spares-north,core_area_um2,85184.4
+bru-spares-north,die_area_um2,86793
+bru-spares-north,excepted_endpoints,202
+bru-spares-north,exceptions,12
+bru-spares-north,hold_slack_ns,0.009208
+bru-spares-north,max_delays_ns,10.9
+bru-spares-north,period_ns,0.9
+bru-spares-north,power_mw,194.522
+bru-spares-north,setup_slack_ns,0.01237
+bru-spares-north,synth_cells,76124
+bru-spares-north,throughput_efficiency,0.999781
+bru-spares-north,timed_endpoints,88132
+bru-spares-north,wire_length_um,1.07797e+06
