@@ -1,0 +1,422 @@
+Spare cells (release 1.3): run record
+=====================================
+
+Release 1.3 places spare groups into the free sites of the routed release 1.2 layouts of both
+floorplans by a scripted stage (``mk/spares.mk``, ``flow/spare_place.tcl``,
+``flow/spare_route.tcl``, ``flow/spare_fill.tcl``, with the plan of ``scripts/spare_plan.py``).
+The plan and its figures are in the specification (section Floorplan, Spare cells), and the
+spare map is in the integration notes.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what was run
+   * - spares-start-1
+     - 97e7e3c
+     - both release 1.1 layouts and ECO 1 rebuilt by make (``make layout``, ``eco-layout``); the
+       ECO 1 start checksums passed, the ECO 1 final DEFs equal release-8's, and the final DEF
+       and GDS checksums of both were written to ``runs/spares_start.sha256``
+   * - spares-layout-1
+     - 4dbcc53 to e32e855
+     - ``make spares`` on both floorplans, the spare checks (``make spares-check-layout``),
+       equivalence (``make spares-equiv``), scan shift (``make spares-scan-shift``), hand-off
+       views (``make spares-handoff``), pin comparison and pictures. The layouts were built with
+       the scripts as they stood before their commits; rebuilt from e32e855 in a separate
+       worktree, both final DEFs came out equal byte for byte
+   * - spares-record-1
+     - e32e855, with ``signoff/pending`` of this record
+     - the whole sign-off of both spare layouts of spares-layout-1 with ``--record``, one after
+       the other, eight jobs each
+   * - spares-trial-1
+     - 5276933
+     - ``make spares-trial`` and ``make spares-trial-paths`` on both floorplans, then
+       ``make spares-trial-signoff``
+   * - spares-drc-31
+     - e32e855
+     - ``signoff run signoff/bru_spares.toml -D variant=base --only drc --seed 31`` on the
+       layout of spares-layout-1
+
+Start layouts
+-------------
+
+The ECO 1 layouts of both floorplans were rebuilt from the committed flow and compared with
+``runs/spares_start.sha256`` before any spare was placed (``make spares-start``,
+``scripts/eco_start.py``, GDS time stamps zeroed). The final DEFs of spares-start-1 equal those
+of release-8 (base 7e51a340...51ef, north ea7f209b...d831). The comparison fails on a damaged copy
+(a west pin moved by 5 um in a copy of the base DEF), as the planted fault
+``spares_start_layout_differs`` also shows::
+
+  damage_def: west_data[0] moved by (5.0, 0.0) um
+  FAIL base final.def: de9c2bc6...4b4f differs from the recorded 7e51a340...51ef
+  PASS base final.gds ba680c63...b04e
+  FAIL the start layout of base is not the one recorded
+
+Groups and reach
+----------------
+
+The plan puts clusters on a diamond lattice of 33 um and small groups on one of 15 um over the
+central band, and levels every 58 um and 22 um up the channels. Groups that added no reach were
+taken out again (35 on base, 29 on north), and fill-in groups were added where a start cell was
+still out of reach (19 on base, 22 on north, most at the ends of the channels beside the smaller
+macros). No lattice point was left without a site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - north
+   * - full clusters
+     - 48
+     - 42
+   * - small groups
+     - 114
+     - 106
+   * - cells: INVx1, NAND2x1, NOR2x1, BUFx4 (each)
+     - 210
+     - 190
+   * - cells: AOI22x1, OAI22x1, XOR2x1, XNOR2x1, TIEHIx1 (each)
+     - 48
+     - 42
+   * - cells: SDFHx1
+     - 96
+     - 84
+   * - cells: TIELOx1
+     - 162
+     - 148
+   * - cells in all (spare map and spare check)
+     - 1,338
+     - 1,202
+   * - flavour (cells)
+     - 1,116 RVT, 222 LVT
+     - 1,037 RVT, 165 LVT
+   * - spare area
+     - 142.3 um\ :sup:`2`
+     - 126.8 um\ :sup:`2`
+   * - utilization with spares (release 1.2)
+     - 58.8% (58.6%)
+     - 64.5% (64.3%)
+   * - design area, layout tool (release 1.2)
+     - 55,049 um\ :sup:`2` (54,907)
+     - 54,903 um\ :sup:`2` (54,776)
+
+Reach from every start cell to the nearest unused spare, Manhattan between cell centres
+(``make spares-check``), against 20 um for the small types and 40 um for the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - base
+     - north
+   * - INV, NAND2, NOR2
+     - 19.7, 19.7, 19.7 um
+     - 19.8, 19.7, 19.7 um
+   * - BUF, TIELO
+     - 19.8, 19.9 um
+     - 19.8, 19.8 um
+   * - AOI22, OAI22
+     - 38.6, 39.7 um
+     - 38.2, 38.1 um
+   * - XOR2, XNOR2
+     - 39.1, 38.8 um
+     - 38.7, 38.4 um
+   * - SDFH, TIEHI
+     - 39.4, 38.8 um
+     - 38.9, 38.2 um
+
+Every group is needed: with one cluster taken out of a copy of the base DEF (planted fault
+``spare_group_removed``, group ``spare_c10``), the check fails::
+
+  FAIL  reach aoi22   62.7 um at most 40 (47 unused; farthest cell gen_lane[0].u_lane.u_backward.u_g._0528_)
+  FAIL  reach sdfh    62.2 um at most 40 (94 unused; farthest cell ...s1_part_high[10]$_DFF_P_)
+  FAIL  spare map lists 1338 cells in 162 groups for base, the layout adds 1322 in 161
+
+Placement and ties
+------------------
+
+The first placement found sites by free rows and M1 and M2 pin access alone. The scratch router
+then left 31 markers on base (23 shorts, 2 metal spacing, 4 end-of-line keep-out, 2 end-of-line
+spacing), all at clusters: the flops and XOR gates carry M2 of their own (pins and obstructions),
+and start M2 wires ran over it. The plan now also holds each spare cell's own M2 shapes 36 nm
+clear of start M2, and the next run routed the 162 tie nets of base and the 148 of north with no
+marker (the router's last pass reports 0 violations, and its report file is empty).
+
+In the scratch session the 99,555 start nets of base (97,816 of north) were turned into special
+wiring, 1,829,168 shapes on base. Global routing of the ties took under a second, detailed
+routing 9 s. The ties were copied back into the placement database by ``scripts/spare_ties.py``
+and ``flow/spare_fill.tcl``, fill was put back, and the final stage ran as in the flow. The stage
+takes about 90 s from the start comparison to the final database on each floorplan, and about
+2 minutes more for the GDS (spares-layout-1, rebuilt in the separate worktree: 87 s and 215 s on
+base).
+
+Frozen figures and own checks
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - base
+     - north
+     - from
+   * - start cells moved, removed, resized
+     - 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - spares-record-1 ``frozen``, spare check
+   * - start nets with changed wiring
+     - 0
+     - 0 of 99,555
+     - 0 of 97,816
+     - spare check
+   * - ``nets_rerouted`` (sign-off)
+     - 0 (goal)
+     - 162, the tie nets
+     - 148, the tie nets
+     - spares-record-1, pending with a ``tool:`` reason
+   * - cells added (spare check, spare map)
+     - the map's count, at most 1,500
+     - 1,338
+     - 1,202
+     - spare check
+   * - ``cells_added`` (sign-off)
+     - at most 1,500
+     - 1,290
+     - 1,160
+     - spares-record-1
+   * - hold cells
+     - at most 3,768 and 3,273
+     - 3,768
+     - 3,273
+     - own check
+   * - SLVT share
+     - at most 25%
+     - 0.01% (5 of 93,146)
+     - 0.00% (2 of 91,475)
+     - own check
+   * - scan chains
+     - 8, within 5%
+     - 2,472 to 2,473, 96 spare flops on none, shifted
+     - 2,472 to 2,473, 84 spare flops on none, shifted
+     - own checks
+   * - equivalence against the patched RTL
+     - proved
+     - EQUIVALENT
+     - EQUIVALENT
+     - ``make spares-equiv``
+
+The sign-off's ``cells_added`` is 1,290 on base and 1,160 on north, the spare map's 1,338 and
+1,202 less the 48 and 42 TIEHI cells, whose pins have no net. The spare check counts every instance that the spare layout holds and the
+release 1.2 layout does not, and that count equals the map's. The sign-off's ``nets_rerouted``
+counts the tie nets, which are new, and the frozen exception that names them does not take them
+out of it. No start net is rerouted, which the spare check shows for every start net by comparing
+its connections and wiring with the release 1.2 DEF. That goal stays in ``signoff/pending`` with a
+``tool:`` reason, and the spare check stands in for it.
+
+Timing against release 1.2
+--------------------------
+
+The layout tool's reports of the spare layouts equal those of the release 1.2 layouts that
+spares-start-1 rebuilt, at every corner and in both modes, to the 0.01 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout tool, worst slack
+     - base 1.3
+     - base 1.2
+     - north 1.3
+     - north 1.2
+   * - setup, func SS / FF
+     - +0.44 / +240.83 ps
+     - +0.44 / +240.83 ps
+     - +5.66 / +253.63 ps
+     - +5.66 / +253.63 ps
+   * - hold, func SS / FF
+     - +35.47 / +11.95 ps
+     - +35.47 / +11.95 ps
+     - +34.55 / +9.68 ps
+     - +34.55 / +9.68 ps
+   * - hold, shift SS / FF
+     - +35.47 / +11.95 ps
+     - +35.47 / +11.95 ps
+     - +34.55 / +9.68 ps
+     - +34.55 / +9.68 ps
+
+The sign-off of spares-record-1 gives the release 1.2 figures that release-8 recorded (setup at
+SS, hold at FF, power and IR). Release-8's figures at the other corners were not kept, so those
+rows have no release 1.2 column from the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - base 1.3
+     - base 1.2 (release-8)
+     - north 1.3
+     - north 1.2 (release-8)
+   * - setup, func SS / FF
+     - +5.851 / +257.0 ps
+     - +5.851 ps at SS
+     - +12.370 / +262.1 ps
+     - +12.370 ps at SS
+   * - hold, func SS / FF
+     - +33.8 / +11.018 ps
+     - +11.018 ps at FF
+     - +33.0 / +9.208 ps
+     - +9.208 ps at FF
+   * - hold, shift SS / FF
+     - +33.8 / +11.018 ps
+     -
+     - +33.0 / +9.208 ps
+     -
+   * - workload power at SS
+     - 195.26 mW
+     - 195.26 mW
+     - 194.52 mW
+     - 194.52 mW
+   * - IR drop, VDD / VSS
+     - 0.94% / 1.77%
+     - 1.77%
+     - 1.11% / 1.12%
+     - 1.12%
+
+Verdicts of spares-record-1: base FAIL on ``goals`` alone (``nets_rerouted`` 162), run before
+the pending row was written; north OPEN on the same goal (148), with the row in place. Every
+other check passed on both: 29 passed, with antenna, rebuilt and levels not applicable and the
+record written (16 figures each). Base took 78 minutes and north 46::
+
+  FAIL  goals        7 of 8 items passed, 0 s
+          fail nets_rerouted: 162 (at most 0)
+  PASS  faults       23 of 23 items passed, 181 s
+  SIGNOFF FAIL bru-spares-base (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF OPEN bru-spares-north (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+
+Trial metal-only change
+-----------------------
+
+On a copy of each spare layout, ``make spares-trial`` took the cluster with the most start cells
+within 10 um (base ``spare_c11``, 1,593 cells; north ``spare_c08``, 1,807), moved its NAND2's
+input A from the tie net to the output net of the nearest start cell, and moved its first flop's
+clock pin to the nearest clock leaf. The old tie net, the live net and the leaf lost their wires
+and were routed again in the scratch session with every other net held, so three nets were
+rerouted on each floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - live net (driver)
+     - clock leaf (registers)
+   * - base
+     - ``net7891`` (``rebuffer7891/Y``)
+     - ``clknet_leaf_137__5516_`` (14)
+   * - north
+     - ``gen_lane[0].u_lane._00805_`` (``...u_read_target.data[28]$_DFF_P_/QN``)
+     - ``clknet_leaf_163__5517_`` (46)
+
+Worst slack of the touched paths, functional mode, before and after, in ps (``make
+spares-trial-paths``, one corner a session on extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - base SS setup
+     - base SS hold
+     - base FF setup
+     - base FF hold
+   * - through the live net
+     - 303.08 to 298.63
+     - 309.53 to 313.83
+     - 601.63 to 600.57
+     - 147.73 to 150.52
+   * - from the leaf's registers
+     - 88.94 to 86.45
+     - 39.95 to 39.24
+     - 338.04 to 336.84
+     - 14.27 to 14.02
+   * - to the leaf's registers
+     - 31.78 to 34.07
+     - 39.95 to 39.24
+     - 422.67 to 423.72
+     - 14.27 to 14.02
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - north SS setup
+     - north SS hold
+     - north FF setup
+     - north FF hold
+   * - through the live net
+     - 424.75 to 420.73
+     - 105.73 to 106.13
+     - 664.10 to 661.98
+     - 43.67 to 45.09
+   * - from the leaf's registers
+     - 25.37 to 20.70
+     - 40.24 to 38.82
+     - 415.12 to 411.38
+     - 15.14 to 14.41
+   * - to the leaf's registers
+     - 17.92 to 19.56
+     - 40.24 to 38.82
+     - 412.91 to 413.62
+     - 15.14 to 14.41
+
+The rerouted leaf moves the clock arrival at its registers by a few ps, which costs north's
+paths from that leaf 4.7 ps of setup and gives others some back. The worst slack of the layout
+does not change (the layout tool reports +0.44 and +5.66 ps of setup and +11.95 and +9.68 ps of
+hold on the trial layouts, as before).
+
+DRC windows
+-----------
+
+The sign-off's deck runs on a sample of windows. The record run drew its default sample on each
+floorplan, and seed 31 was drawn on base beside it (spares-drc-31, PASS, no judged marker).
+``scripts/drc_windows.py --groups`` lists the groups that no drawn window holds whole. Together
+the two base draws cover 316 of 1,008 windows and hold 85 of the 162 groups whole; the north
+draw covers 180 of 900 windows and holds 55 of the 148 groups. The router's own check of the
+whole die (``drt::check_drc`` in the final stage, and the sign-off's routing check) found no
+marker on either floorplan. Groups left unchecked by the deck on base::
+
+  spare_c03 spare_c04 spare_c05 spare_c09 spare_c12 spare_c15 spare_c16 spare_c18 spare_c19
+  spare_c20 spare_c21 spare_c23 spare_c24 spare_c25 spare_c27 spare_c28 spare_c30 spare_c31
+  spare_c32 spare_c33 spare_c38 spare_c39 spare_c42 spare_c43 spare_c45 spare_s001 spare_s004
+  spare_s008 spare_s010 spare_s018 spare_s019 spare_s020 spare_s021 spare_s022 spare_s025
+  spare_s029 spare_s033 spare_s040 spare_s044 spare_s056 spare_s059 spare_s060 spare_s062
+  spare_s068 spare_s074 spare_s077 spare_s078 spare_s082 spare_s084 spare_s087 spare_s089
+  spare_s091 spare_s098 spare_s099 spare_s100 spare_s103 spare_s105 spare_s106 spare_s108
+  spare_s109 spare_s115 spare_s116 spare_s117 spare_s118 spare_s120 spare_s121 spare_s123
+  spare_s130 spare_s131 spare_s132 spare_s133 spare_s134 spare_s136 spare_s137 spare_s140
+  spare_s141 spare_s148
+
+and on north::
+
+  spare_c02 spare_c04 spare_c05 spare_c06 spare_c08 spare_c09 spare_c10 spare_c11 spare_c16
+  spare_c17 spare_c20 spare_c21 spare_c22 spare_c23 spare_c24 spare_c25 spare_c26 spare_c27
+  spare_c28 spare_c29 spare_c30 spare_c31 spare_c32 spare_c33 spare_c34 spare_c35 spare_c36
+  spare_c38 spare_c39 spare_c40 spare_c41 spare_c42 spare_s002 spare_s004 spare_s005 spare_s007
+  spare_s012 spare_s013 spare_s025 spare_s028 spare_s029 spare_s033 spare_s034 spare_s035
+  spare_s043 spare_s044 spare_s048 spare_s050 spare_s055 spare_s057 spare_s058 spare_s059
+  spare_s060 spare_s061 spare_s062 spare_s063 spare_s064 spare_s076 spare_s077 spare_s078
+  spare_s079 spare_s080 spare_s082 spare_s083 spare_s088 spare_s089 spare_s091 spare_s092
+  spare_s093 spare_s094 spare_s095 spare_s097 spare_s098 spare_s100 spare_s107 spare_s109
+  spare_s110 spare_s111 spare_s112 spare_s113 spare_s114 spare_s117 spare_s120 spare_s123
+  spare_s124 spare_s125 spare_s128 spare_s129 spare_s131 spare_s132 spare_s133 spare_s134
+  spare_s135
+
+Not run or unchecked
+--------------------
+
+* The release run (``make signoff RELEASE=1`` from a clean clone of the release commit) has not
+  been run.
