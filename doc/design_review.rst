@@ -276,9 +276,10 @@ come from the spare stage on the rebuilt release 1.2 layouts (``runs/spares.rst`
      - high
      - the release has its own bound: cells added equal to the spare map's count, at most 1,500
        per floorplan. The 200 cells were ECO 1's own bound
-     - spare sign-off ``frozen`` and its ``cells_added`` goal on both floorplans, and the spare
-       check (``make spares-check``), which compares the cells added with the spare map
-       (1,338 base, 1,202 north)
+     - spare sign-off ``frozen`` and its ``cells_added`` goal on both floorplans (1,290 and 1,160,
+       which leave out the TIEHI cells, passed in spares-record-1), and the spare check (``make
+       spares-check``), which finds the cells added equal to the spare map's count (1,338 base,
+       1,202 north)
    * - P2
      - placing spares into routed layouts disturbs live wiring, and nothing can repair it. The
        router also moves neighbours and clock trunks whatever their wire type. At SS a detour
@@ -289,9 +290,11 @@ come from the spare stage on the rebuilt release 1.2 layouts (``runs/spares.rst`
      - only the tie nets are routed, in a scratch session from the DEF with every start net
        held as special wiring, and their wiring is copied back. Sites need free M1 and M2 pin
        access, nets rerouted is 0, and the top routing layer stays M7
-     - spare sign-off ``frozen`` (``nets_rerouted`` 0), the spare check (start wiring of every
-       start net unchanged) and slack in both modes at SS and FF against release 1.2's, in
-       ``runs/spares.rst``
+     - the spare check, which found the connections and wiring of every start net unchanged on
+       both floorplans, and slack in both modes at SS and FF against release 1.2's, equal on both
+       (spares-record-1, ``runs/spares.rst``). The sign-off's ``nets_rerouted`` counts the new tie
+       nets too (162 and 148), so its goal of 0 is pending with a ``tool:`` reason and the spare
+       check stands in for it
    * - P3
      - a spare 40 um from the net adds about 80 um of wire: about 35 ps on the live driver,
        45 ps in the spare and 9 ps of wire at SS, roughly 90 ps, against about 15 ps for a spare
