@@ -378,6 +378,18 @@ paths from that leaf 4.7 ps of setup and gives others some back. The worst slack
 does not change (the layout tool reports +0.44 and +5.66 ps of setup and +11.95 and +9.68 ps of
 hold on the trial layouts, as before).
 
+The trial of base was judged by ``make spares-trial-signoff`` (the sign-off's logic, timing,
+layout and decks groups against the same synthesized netlist, with ``base_layers``, ports, pins,
+pin order, outline and clock tree frozen and ``spare_c11_sdfh_1`` listed as the new sink): all 22
+checks passed, with antenna not applicable, in 77 minutes. Frozen figures: 0 cells added, moved,
+removed or resized, 3 nets rerouted, 0 changes to the base layers. Setup at func SS +5.845 ps
+(+5.851 before), hold at FF +11.018 ps, power 195.26 mW::
+
+  SIGNOFF PARTIAL bru-spares-trial-base (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The trial of north has been built and its touched paths timed, but its sign-off run has not been
+made.
+
 DRC windows
 -----------
 
@@ -419,4 +431,8 @@ Not run or unchecked
 --------------------
 
 * The release run (``make signoff RELEASE=1`` from a clean clone of the release commit) has not
-  been run.
+  been run. With the ``tool:`` row for ``nets_rerouted`` it cannot give SIGNOFF PASS.
+* The sign-off of the north trial has not been run.
+* No second mutant seed was drawn on the spare configuration; its default draw passed in
+  spares-record-1 (the function is release 1.2's).
+* The DRC deck has not been run on the groups listed above.
