@@ -55,6 +55,7 @@ release-7,base,release commit 94bcf54 of release 1.2 rebuilt from a clean clone,
 release-7,north,release commit 94bcf54 of release 1.2 rebuilt from a clean clone,GDS,+12.4 (func SS),0,+9.2 (FF),none reported (incremental),0 (sign-off deck; router 0),54776,64.3,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_7.rst
 release-8,base,release commit e8e2957 of release 1.2 rebuilt from a clean clone,GDS,+5.9 (func SS),0,+11.0 (FF),none reported (incremental),0 (sign-off deck; router 0),54907,58.6,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_8.rst
 release-8,north,release commit e8e2957 of release 1.2 rebuilt from a clean clone,GDS,+12.4 (func SS),0,+9.2 (FF),none reported (incremental),0 (sign-off deck; router 0),54776,64.3,whole sign-off at the release bars: SIGNOFF PASS (record 18 of 18),signoff_release_8.rst
+spares-layout-0,base,first spare placement by free rows and M1 and M2 pin access alone (uncommitted plan before 4dbcc53),tie route in the scratch session,+0.4 (layout tool; start),0,+12.0,none (162 tie nets only),"31 markers (23 shorts, 2 spacing, 6 end-of-line) at clusters whose flop and XOR M2 met start M2; north failed alike",,,router markers stopped the stage,spares.rst
 spares-layout-1,base,release 1.2 layout with 48 clusters and 114 small spare groups (1338 cells; scripts of e32e855),GDS,+0.4 (layout tool),0,+12.0,none (162 tie nets only),0 (tie route and final check),55049,58.8,layout tool after extraction,spares.rst
 spares-layout-1,north,release 1.2 layout with 42 clusters and 106 small spare groups (1202 cells; scripts of e32e855),GDS,+5.7 (layout tool),0,+9.7,none (148 tie nets only),0 (tie route and final check),54903,64.5,layout tool after extraction,spares.rst
 spares-record-1,base,layout of spares-layout-1,GDS,+5.9 (func SS),0,+11.0 (FF),none (162 tie nets only),0 (sign-off deck; router 0),55049,58.8,whole sign-off with --record: FAIL on goals alone (nets_rerouted 162 counts the tie nets; pending tool row added after),spares.rst

@@ -21,6 +21,11 @@ Runs
      - both release 1.1 layouts and ECO 1 rebuilt by make (``make layout``, ``eco-layout``); the
        ECO 1 start checksums passed, the ECO 1 final DEFs equal release-8's, and the final DEF
        and GDS checksums of both were written to ``runs/spares_start.sha256``
+   * - spares-layout-0
+     - before 4dbcc53
+     - the first spare placement on both floorplans, with free rows and M1 and M2 pin access
+       alone; the scratch route stopped the stage on router markers (section Placement and
+       ties)
    * - spares-layout-1
      - 4dbcc53 to e32e855
      - ``make spares`` on both floorplans, the spare checks (``make spares-check-layout``),
