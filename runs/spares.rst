@@ -223,7 +223,9 @@ release 1.2 layout does not, and that count equals the map's. The sign-off's ``n
 counts the tie nets, which are new, and the frozen exception that names them does not take them
 out of it. No start net is rerouted, which the spare check shows for every start net by comparing
 its connections and wiring with the release 1.2 DEF. That goal stays in ``signoff/pending`` with a
-``tool:`` reason, and the spare check stands in for it.
+``tool:`` reason, and the spare check stands in for it. Run spares-tool-retry-1 read the
+spares-layout-1 base layout again with ``--only frozen`` under sign-off 1.6d: the seven frozen
+items passed and ``nets_rerouted`` was again 162 (232 s).
 
 Timing against release 1.2
 --------------------------
