@@ -61,8 +61,9 @@ spares-layout-1,north,release 1.2 layout with 42 clusters and 106 small spare gr
 spares-record-1,base,layout of spares-layout-1,GDS,+5.9 (func SS),0,+11.0 (FF),none (162 tie nets only),0 (sign-off deck; router 0),55049,58.8,whole sign-off with --record: FAIL on goals alone (nets_rerouted 162 counts the tie nets; pending tool row added after),spares.rst
 spares-record-1,north,layout of spares-layout-1,GDS,+12.4 (func SS),0,+9.2 (FF),none (148 tie nets only),0 (sign-off deck; router 0),54903,64.5,whole sign-off with --record: OPEN on goals nets_rerouted (148 tie nets; pending tool row),spares.rst
 spares-trial-1,base,spare layout of spares-layout-1 with a spare NAND2 on net7891 and spare_c11_sdfh_1 on clknet_leaf_137__5516_ (3 nets rerouted),GDS,+5.8 (func SS),0,+11.0 (FF),none (3 nets only),0 (sign-off deck; router 0),55049,58.8,"sign-off --only logic,timing,layout,decks: 22 passed (PARTIAL by design)",spares.rst
-spares-tool-retry-1,base,layout of spares-layout-1,GDS,,,,,,55049,58.8,"sign-off --only frozen under 1.6d: 7 of 7 items passed; nets_rerouted again 162 (the tie nets; pending tool row stays)",spares.rst
+spares-tool-retry-1,base,layout of spares-layout-1,GDS,,,,,,55049,58.8,sign-off --only frozen under 1.6d: 7 of 7 items passed; nets_rerouted again 162 (the tie nets; pending tool row stays),spares.rst
 release-9,base,release 1.3 candidate 05c9336 rebuilt from a clean clone; spare layout equal to spares-layout-1,GDS,+5.9 (func SS),0,+11.0 (FF),none (162 tie nets only),0 (sign-off deck; router 0),55049,58.8,"whole sign-off at the release bars: FAIL on goals alone (nets_rerouted 162, the new tie nets; pending tool row); 29 passed; own layout checks PASS",signoff_release_9.rst
 release-9,north,release 1.3 candidate 05c9336 rebuilt from a clean clone; spare layout equal to spares-layout-1,GDS,+12.4 (func SS),0,+9.2 (FF),none (148 tie nets only),0 (sign-off deck; router 0),54903,64.5,"whole sign-off at the release bars: FAIL on goals alone (nets_rerouted 148, the new tie nets; pending tool row); 29 passed; own layout checks PASS",signoff_release_9.rst
-spares-drc-2,base,layout of spares-layout-1,GDS,,,,,0 judged on seeds 43 47 53 59 61,55049,58.8,"sign-off --only drc, five further seeds: PASS on each; with the default draw and seed 31, 139 of 162 groups lie whole in a drawn window",spares.rst
-spares-drc-2,north,layout of spares-layout-1,GDS,,,,,0 judged on seeds 37 41 59 67,54903,64.5,"sign-off --only drc, four seeds: PASS on each; with the default draw, 125 of 148 groups lie whole in a drawn window",spares.rst
+spares-drc-2,base,layout of spares-layout-1,GDS,,,,,0 judged on seeds 43 47 53 59 61 67 71,55049,58.8,"sign-off --only drc, seven further seeds: PASS on each; with the default draw and seed 31, 144 of 162 groups lie whole in a drawn window",spares.rst
+spares-drc-2,north,layout of spares-layout-1,GDS,,,,,0 judged on seeds 37 41 59 67 73,54903,64.5,"sign-off --only drc, five seeds: PASS on each; with the default draw, 128 of 148 groups lie whole in a drawn window",spares.rst
+spares-trial-1,north,spare layout of spares-layout-1 with a spare NAND2 on gen_lane[0].u_lane._00805_ and spare_c08_sdfh_1 on clknet_leaf_163__5517_ (3 nets rerouted),GDS,+12.4 (func SS),0,+9.2 (FF),none (3 nets only),0 (sign-off deck; router 0),54903,64.5,"sign-off --only logic,timing,layout,decks at 05c9336: 22 passed (PARTIAL by design)",spares.rst

@@ -40,11 +40,22 @@ Runs
    * - spares-trial-1
      - 5276933
      - ``make spares-trial`` and ``make spares-trial-paths`` on both floorplans, then
-       ``make spares-trial-signoff``
+       ``make spares-trial-signoff`` (base at 5276933, north at 05c9336 on the same trial layout)
    * - spares-drc-31
      - e32e855
      - ``signoff run signoff/bru_spares.toml -D variant=base --only drc --seed 31`` on the
        layout of spares-layout-1
+   * - spares-drc-2
+     - 05c9336
+     - the same with seeds 43, 47, 53, 59, 61, 67 and 71 on base and 37, 41, 59, 67 and 73 on
+       north, two jobs each, three side by side
+   * - spares-tool-retry-1
+     - 5afaf7f
+     - ``signoff run signoff/bru_spares.toml -D variant=base --only frozen`` on the layout of
+       spares-layout-1 under sign-off 1.6d
+   * - release-9
+     - 05c9336
+     - ``make -k signoff RELEASE=1`` in a clean clone (``runs/signoff_release_9.rst``)
 
 Start layouts
 -------------
@@ -394,52 +405,45 @@ removed or resized, 3 nets rerouted, 0 changes to the base layers. Setup at func
 
   SIGNOFF PARTIAL bru-spares-trial-base (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
-The trial of north has been built and its touched paths timed, but its sign-off run has not been
-made.
+The trial of north (``spare_c08_nand2_1`` on ``gen_lane[0].u_lane._00805_``, ``spare_c08_sdfh_1``
+on ``clknet_leaf_163__5517_``) was judged the same way at commit 05c9336: all 22 checks passed,
+with antenna not applicable, in 41 minutes. Frozen figures: 0 cells added, moved, removed or
+resized, 3 nets rerouted, 0 changes to the base layers, ``spare_c08_sdfh_1`` the one listed clock
+tree change. Setup at func SS +12.372 ps (+12.370 before), hold at FF +9.208 ps, power
+194.52 mW, IR drop 1.12%::
+
+  SIGNOFF PARTIAL bru-spares-trial-north (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
 DRC windows
 -----------
 
-The sign-off's deck runs on a sample of windows. The record run drew its default sample on each
-floorplan, and seed 31 was drawn on base beside it (spares-drc-31, PASS, no judged marker).
-``scripts/drc_windows.py --groups`` lists the groups that no drawn window holds whole. Together
-the two base draws cover 316 of 1,008 windows and hold 85 of the 162 groups whole; the north
-draw covers 180 of 900 windows and holds 55 of the 148 groups. The router's own check of the
-whole die (``drt::check_drc`` in the final stage, and the sign-off's routing check) found no
-marker on either floorplan. Groups left unchecked by the deck on base::
+The sign-off's deck runs on a sample of windows, weighted to the dense middle of the die. The
+record run drew its default sample on each floorplan; seed 31 was drawn on base beside it
+(spares-drc-31), and run spares-drc-2 drew seeds 43, 47, 53, 59, 61, 67 and 71 on base and 37,
+41, 59, 67 and 73 on north. Every draw passed with no judged marker (each 38 to 54 minutes at two
+jobs). ``scripts/drc_windows.py --groups`` lists the groups that no drawn window holds whole.
+Together the nine base draws cover 569 of 1,008 windows and hold 144 of the 162 groups whole;
+the six north draws cover 454 of 900 windows and hold 128 of the 148 groups. The router's own
+check of the whole die (``drt::check_drc`` in the final stage, and the sign-off's routing check)
+found no marker on either floorplan. Groups left unchecked by the deck on base (18)::
 
-  spare_c03 spare_c04 spare_c05 spare_c09 spare_c12 spare_c15 spare_c16 spare_c18 spare_c19
-  spare_c20 spare_c21 spare_c23 spare_c24 spare_c25 spare_c27 spare_c28 spare_c30 spare_c31
-  spare_c32 spare_c33 spare_c38 spare_c39 spare_c42 spare_c43 spare_c45 spare_s001 spare_s004
-  spare_s008 spare_s010 spare_s018 spare_s019 spare_s020 spare_s021 spare_s022 spare_s025
-  spare_s029 spare_s033 spare_s040 spare_s044 spare_s056 spare_s059 spare_s060 spare_s062
-  spare_s068 spare_s074 spare_s077 spare_s078 spare_s082 spare_s084 spare_s087 spare_s089
-  spare_s091 spare_s098 spare_s099 spare_s100 spare_s103 spare_s105 spare_s106 spare_s108
-  spare_s109 spare_s115 spare_s116 spare_s117 spare_s118 spare_s120 spare_s121 spare_s123
-  spare_s130 spare_s131 spare_s132 spare_s133 spare_s134 spare_s136 spare_s137 spare_s140
-  spare_s141 spare_s148
+  spare_c05 spare_c16 spare_c20 spare_c21 spare_c25 spare_c39 spare_s001 spare_s010 spare_s022
+  spare_s059 spare_s084 spare_s089 spare_s106 spare_s108 spare_s115 spare_s116 spare_s131
+  spare_s132
 
-and on north::
+and on north (20)::
 
-  spare_c02 spare_c04 spare_c05 spare_c06 spare_c08 spare_c09 spare_c10 spare_c11 spare_c16
-  spare_c17 spare_c20 spare_c21 spare_c22 spare_c23 spare_c24 spare_c25 spare_c26 spare_c27
-  spare_c28 spare_c29 spare_c30 spare_c31 spare_c32 spare_c33 spare_c34 spare_c35 spare_c36
-  spare_c38 spare_c39 spare_c40 spare_c41 spare_c42 spare_s002 spare_s004 spare_s005 spare_s007
-  spare_s012 spare_s013 spare_s025 spare_s028 spare_s029 spare_s033 spare_s034 spare_s035
-  spare_s043 spare_s044 spare_s048 spare_s050 spare_s055 spare_s057 spare_s058 spare_s059
-  spare_s060 spare_s061 spare_s062 spare_s063 spare_s064 spare_s076 spare_s077 spare_s078
-  spare_s079 spare_s080 spare_s082 spare_s083 spare_s088 spare_s089 spare_s091 spare_s092
-  spare_s093 spare_s094 spare_s095 spare_s097 spare_s098 spare_s100 spare_s107 spare_s109
-  spare_s110 spare_s111 spare_s112 spare_s113 spare_s114 spare_s117 spare_s120 spare_s123
-  spare_s124 spare_s125 spare_s128 spare_s129 spare_s131 spare_s132 spare_s133 spare_s134
-  spare_s135
+  spare_c02 spare_c27 spare_c33 spare_c35 spare_c36 spare_c38 spare_c40 spare_c42 spare_s048
+  spare_s050 spare_s077 spare_s091 spare_s092 spare_s093 spare_s094 spare_s095 spare_s100
+  spare_s113 spare_s117 spare_s133
 
 Not run or unchecked
 --------------------
 
-* The release run (``make signoff RELEASE=1`` from a clean clone of the release commit) has not
-  been run. With the ``tool:`` row for ``nets_rerouted`` it cannot give SIGNOFF PASS.
-* The sign-off of the north trial has not been run.
+* The release run (release-9, ``make signoff RELEASE=1`` from a clean clone of 05c9336) ended in
+  SIGNOFF FAIL on both floorplans on the ``tool:`` row for ``nets_rerouted`` alone
+  (``runs/signoff_release_9.rst``); release 1.3 is not signed off.
 * No second mutant seed was drawn on the spare configuration; its default draw passed in
   spares-record-1 (the function is release 1.2's).
-* The DRC deck has not been run on the groups listed above.
+* The DRC deck has not been run on the groups listed above (18 on base, 20 on north): the last
+  draws added few (seeds 67 and 71 added 5 groups on base, seed 73 added 3 on north).
