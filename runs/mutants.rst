@@ -1,6 +1,27 @@
 Mutant draws
 ============
 
+Draw on release 1.3 (spare layouts)
+-----------------------------------
+
+The spare configuration names release 1.2's design description, patched RTL and testbench, so
+its draws mutate the same RTL as the ECO draws below. Seed 29, not drawn before, ran on commit
+d54178a with ``signoff run signoff/bru_spares.toml -D variant=base --only mutants --seed 29 -j 8
+--out build/signoff/spares-mutants-29``: PASS, 2 of 2 items, 324 s; all 28 of 30 caught (1 more
+proved equivalent), control 19 of 20 (mutant 98 set aside by rule and redrawn). Its survivors
+have no test yet; what follows is reasoning, not a run:
+
+* 28: the residual adder's far-path sticky bit held at 0 (``bru_fp32_add.sv`` line 70, residual
+  0). It changes a sum only where rounding to nearest meets a tie that the bits shifted out
+  would have broken.
+* 30: bit 19 of the far path's lost-bit mask inverted (line 68, residual 1), which counts bit 19
+  of the shifted operand as lost for shifts up to 19; it too reaches a sum only through the
+  sticky bit in a rounding tie.
+* 97 (control): the write enable of bit 6 of the lane's tile tag slot held at 1
+  (``bru_lane.sv`` line 193), so that bit follows the incoming tile number every cycle. It can
+  show only when a tile with a different bit 6 arrives while a slot still holds the older tile.
+
+
 Draws on release 1.2 (functional ECO 1)
 ---------------------------------------
 
