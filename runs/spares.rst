@@ -46,7 +46,7 @@ Runs
      - ``signoff run signoff/bru_spares.toml -D variant=base --only drc --seed 31`` on the
        layout of spares-layout-1
    * - spares-drc-2
-     - 05c9336
+     - 05c9336 and eb7c64c (seeds 67, 71 and 73), the layouts of spares-layout-1 throughout
      - the same with seeds 43, 47, 53, 59, 61, 67 and 71 on base and 37, 41, 59, 67 and 73 on
        north, two jobs each, three side by side
    * - spares-tool-retry-1
