@@ -17,6 +17,18 @@ patched testbench reads ``build/eco1/src/tests/cases``, because the sign-off of 
 it with the run names alone. The rows marked release 1.2 below hold for the patched testbench
 only.
 
+Three extra runs of release 1.2's function, ``residual_round``, ``product_tie`` and ``tile_bits``,
+are aimed at mutants that the twelve runs let through: rounding ties in the far path of the FP32
+residual adders and in the forward color products, which reach the records only where they
+carry the residual across a TF32 rounding point, and a tile number bit kept in a lane's tag slot
+from the wrong record. Their cases are in
+``tests/extra`` (``tests/extra/README.rst``), written by ``model/gen_extra_cases.py`` from the
+patched model; the patched testbench plays them unchanged, in its ``stress`` and ``backtoback``
+modes, with ``+cases=tests/extra/RUN``. ``make eco-extra-bench`` runs all three, and
+``make eco-extra-cases-check`` holds the files to their generator. The sign-off configuration of
+release 1.3 lists them as an extra bench, which counts for coverage and mutants but not at a
+release, where the twelve runs alone bind.
+
 Checks
 ------
 

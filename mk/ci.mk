@@ -5,7 +5,8 @@ LAYOUT_DEF    = $(BUILD)/flow/$(VARIANT)/final.def
 
 # steps in order; the flow's checks are not run again once the flow itself has failed
 CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle bench-reset xcheck signoff-function \
-                eco-model-test eco-bench eco-bench-idle eco-bench-reset eco-function
+                eco-model-test eco-bench eco-bench-idle eco-bench-reset eco-extra-cases-check eco-extra-bench \
+                eco-function
 CI_FLOW      := final
 CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv \
                 eco-layout-base eco-equiv eco-scan-shift eco-views-base spares-layout-base spares-check-base

@@ -43,3 +43,27 @@ eco-fault: $(ECO_SRC)/files.f
 	@if $(ECO_BENCH_MAKE) -k $(addprefix bench-,$(RUNS)) BENCH_BUILD=$(ECO_BUILD)/fault/bench \
 	    $(subst $(ECO_SRC),$(ECO_FAULT_SRC),$(ECO_BENCH_VARS)); \
 	then echo "$(FAULT) passes $(RUNS): not caught"; exit 1; else echo "$(FAULT) caught"; fi
+
+# Extra cases of tests/extra, each aimed at a mutant of release 1.2's RTL that the generated runs
+# let through; written by model/gen_extra_cases.py from the patched model, and played by the
+# locked testbench in the bench mode whose name the files carry
+ECO_EXTRA_RUNS := residual_round product_tie tile_bits
+eco_extra_mode  = $(if $(filter tile_bits,$(1)),backtoback,stress)
+
+.PHONY: eco-extra-cases eco-extra-cases-check eco-extra-bench $(addprefix eco-extra-bench-,$(ECO_EXTRA_RUNS))
+
+eco-extra-cases: $(ECO_SRC)/files.f
+	OMP_NUM_THREADS=1 $(PYTHON) model/gen_extra_cases.py --model $(ECO_SRC)/model --out tests/extra
+
+# fails when a committed file differs from what the generator writes
+eco-extra-cases-check: $(ECO_SRC)/files.f
+	OMP_NUM_THREADS=1 $(PYTHON) model/gen_extra_cases.py --model $(ECO_SRC)/model --out tests/extra --check
+
+eco-extra-bench: $(addprefix eco-extra-bench-,$(ECO_EXTRA_RUNS))
+
+$(addprefix eco-extra-bench-,$(ECO_EXTRA_RUNS)): eco-extra-bench-%: $(ECO_SRC)/files.f
+	@$(ECO_BENCH_MAKE) bench-build BENCH_BUILD=$(ECO_BUILD)/bench $(ECO_BENCH_VARS)
+	@start=$$(date +%s%N); \
+	$(ECO_BUILD)/bench/obj/$(BENCH_TOP) +test=$(call eco_extra_mode,$*) +cases=tests/extra/$* +period_ns=$(BENCH_PERIOD) \
+	  > $(ECO_BUILD)/bench/extra-$*.log 2>&1; \
+	$(call bench_report,$*,$(ECO_BUILD)/bench/extra-$*.log)

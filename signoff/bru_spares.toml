@@ -77,6 +77,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# extra cases of release 1.2's function, aimed at mutants of its RTL that the generated runs let
+# through (tests/extra/README.rst); played by the same testbench, they do not count at a release
+[[extra_bench]]
+top = "bru_tb"
+files = ["build/eco1/src/tb/bru_tb.sv"]
+plusargs = { residual_round = "+test=stress +cases=tests/extra/residual_round", product_tie = "+test=stress +cases=tests/extra/product_tie", tile_bits = "+test=backtoback +cases=tests/extra/tile_bits" }
+
 # own models with the macros' pins and plain writes
 [[macro]]
 name = "fakeram_256x64"
@@ -299,3 +306,9 @@ build = "python3 tests/faults/damage_def.py build/spares/base/final.def spare-gr
 command = "make spares-check VARIANT=base"
 says = "FAIL  reach"
 needs = ["build/spares/base/final.def", "build/eco1/base/final.def"]
+
+[[fault]]
+name = "extra_case_changed"
+patch = "tests/faults/extra_case_changed.patch"
+command = "make eco-extra-cases-check"
+says = "extra cases differ from their generator"
