@@ -439,3 +439,27 @@ The specification sets no shortest core reset, so the short pulse is a legal inp
 stands outside the bench, which is locked for this release, and runs in CI. It passes
 on the design with the pin low over 1, 2, 3 and 12 edges and fails with the mutant at 1 and 2
 edges.
+
+Draws on release 1.2's RTL (the ECO and spare configurations) left four survivors that the extra
+runs of ``tests/extra`` now catch, each seen to fail in the sign-off's build of its draw
+(``runs/mutants.rst``, section Draw on release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - the far-path sticky bit of lane 0's channel 0 residual adder held at 0 (seed 29, 28)
+     - ``residual_round``: a target whose bits fall below the end color's guard position, so that
+       only the sticky bit breaks the tie, on a residual one unit from a TF32 rounding point
+   * - bit 19 of the lost-bit mask constant of channel 1's residual adder inverted (seed 29, 30)
+     - ``residual_round``: a single Gaussian centred on a pixel, whose end color (opacity times
+       color) is the smaller operand and ends exactly on a tie that a spurious sticky bit breaks
+   * - the write enable of bit 6 of lane 0's tile tag slot held at 1 (seed 29, 97)
+     - ``tile_bits``: consecutive tiles whose numbers differ in every bit in turn
+   * - the sticky bit of the red forward color product held at 1 (seed 17, 11)
+     - ``product_tie``: a color product ending exactly half way, carried by the target across a
+       TF32 rounding point of the residual
+
+These runs count for the sign-off's mutant check in the release 1.3 configuration but not at a
+release, where the locked runs alone bind and leave these four.

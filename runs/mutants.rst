@@ -8,19 +8,71 @@ The spare configuration names release 1.2's design description, patched RTL and 
 its draws mutate the same RTL as the ECO draws below. Seed 29, not drawn before, ran on commit
 d54178a with ``signoff run signoff/bru_spares.toml -D variant=base --only mutants --seed 29 -j 8
 --out build/signoff/spares-mutants-29``: PASS, 2 of 2 items, 324 s; all 28 of 30 caught (1 more
-proved equivalent), control 19 of 20 (mutant 98 set aside by rule and redrawn). Its survivors
-have no test yet; what follows is reasoning, not a run:
+proved equivalent), control 19 of 20 (mutant 98 set aside by rule and redrawn). Its survivors:
 
-* 28: the residual adder's far-path sticky bit held at 0 (``bru_fp32_add.sv`` line 70, residual
-  0). It changes a sum only where rounding to nearest meets a tie that the bits shifted out
-  would have broken.
-* 30: bit 19 of the far path's lost-bit mask inverted (line 68, residual 1), which counts bit 19
-  of the shifted operand as lost for shifts up to 19; it too reaches a sum only through the
-  sticky bit in a rounding tie.
-* 97 (control): the write enable of bit 6 of the lane's tile tag slot held at 1
-  (``bru_lane.sv`` line 193), so that bit follows the incoming tile number every cycle. It can
-  show only when a tile with a different bit 6 arrives while a slot still holds the older tile.
+* 28: the sticky bit of the far path of lane 0's residual adder for channel 0 held at 0
+  (``bru_fp32_add.sv`` line 70). It changes a residual only where rounding meets a tie that the
+  bits shifted out would have broken, and the residual reaches the gradients only after rounding
+  to TF32, so the unit must also cross a TF32 rounding point.
+* 30: bit 19 of the constant from which the lost-bit mask of channel 1's residual adder is
+  shifted, inverted (line 68). For shifts of 0 to 7 the sticky bit then also takes significand
+  bit 16 + shift of the smaller operand, which breaks exact ties that should round to even.
+* 97 (control): the write enable of bit 6 of lane 0's tile tag slot held at 1 (``bru_lane.sv``
+  line 193), so that the slot to be written next takes bit 6 of the incoming tile number every
+  cycle. It shows only where consecutive tiles differ in bit 6; no generated run has two such
+  tiles in a row.
 
+Extra cases for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit b895b25 adds three runs, written by ``model/gen_extra_cases.py`` into ``tests/extra``
+(``tests/extra/README.rst``) and played by the locked testbench unchanged with ``+cases``:
+``residual_round`` (per channel a tie in the residual adder's far path that only the sticky bit
+breaks, and one that a spurious sticky bit would break, each carried across a TF32 rounding
+point by the tile's target), ``product_tie`` (per channel a forward color product that ends
+exactly half way, for survivor 11 of seed 17 below) and ``tile_bits`` (32 short tiles whose
+numbers differ from the one before in every bit in turn). The generator checks each tile on the
+model with the mutant in place. The sign-off's mutant build of each draw was then run by hand
+on the new cases (``bench0/obj/bench +test=MODE +cases=tests/extra/RUN +signoff_mutant=N``, from
+the draw's folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - run
+     - result
+   * - seed 29, none
+     - residual_round, tile_bits
+     - BENCH PASS (38 and 88 records)
+   * - seed 29, 28
+     - residual_round
+     - BENCH FAIL, tile 200 Gaussian 9: d mean x is c9fe36c0, expected c9fe36b0
+   * - seed 29, 30
+     - residual_round
+     - BENCH FAIL, tile 203 Gaussian 0: d opacity is c2baf042, expected c2bb1042
+   * - seed 29, 97
+     - tile_bits
+     - BENCH FAIL, record 13: tile number 71, expected 7
+   * - seed 17, none
+     - product_tie
+     - BENCH PASS (48 records)
+   * - seed 17, 11
+     - product_tie
+     - BENCH FAIL, tile 210 Gaussian 0: d color r is 3f0c8d18, expected 3f0c8d17
+
+``signoff/bru_spares.toml`` lists the three runs as an extra bench, which counts for coverage and
+mutants but not at a release. Seed 29 drawn again on b895b25 with ``residual_round`` and
+``tile_bits`` listed (``--out build/signoff/spares-mutants-29x``): PASS, 2 of 2 items, 278 s;
+all 30 of 30 caught, control 20 of 20 (98 again set aside by rule); the design's own bench alone
+catches 93.3% and 95.0%, which is what binds at a release.
+
+Seed 17 drawn on the spare configuration at b895b25, with all three extra runs listed
+(``--seed 17 -j 4 --out build/signoff/spares-mutants-17x``): PASS, 2 of 2 items, 538 s; all 27
+of 30 caught (21 set aside by rule and redrawn), control 19 of 20. Survivor 11 of the earlier
+seed 17 draws is caught now; the survivors are 5, 9 and 25 (all) and 102 (control), each
+answered below under the draws on release 1.2 (25 by the idle test, 102 by a probe, 5 and 9 by
+argument). The design's own bench alone catches 86.7% and 95.0%.
 
 Draws on release 1.2 (functional ECO 1)
 ---------------------------------------
@@ -100,8 +152,8 @@ survivors are in release 1.1 logic:
   one product of 2\ :sup:`11`. The bench compares records bit for bit, but the color sum
   reaches the gradients only through the residual, which is rounded to TF32 (13 bits fewer)
   before the backward pass uses it, so the change shows only where it carries the residual
-  across a TF32 rounding boundary. Argued, not tested; a test would need a tile built to put a
-  tie on such a boundary.
+  across a TF32 rounding boundary. The extra run ``product_tie`` (b895b25) builds such tiles and
+  catches it (section Draw on release 1.3).
 * 25: the loader's clock gate enable held at 1. The idle test (``make bench-idle``, run in CI)
   catches it; the sign-off's draw runs the bench alone.
 * 102: bit 7 of the drain counter's decrement held at 0. The counter loads 320 (one sweep of
