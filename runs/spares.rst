@@ -53,6 +53,9 @@ Runs
      - 5afaf7f
      - ``signoff run signoff/bru_spares.toml -D variant=base --only frozen`` on the layout of
        spares-layout-1 under sign-off 1.6d
+   * - spares-tool-retry-2
+     - c577aba
+     - the same, once more
    * - release-9
      - 05c9336
      - ``make -k signoff RELEASE=1`` in a clean clone (``runs/signoff_release_9.rst``)
@@ -236,7 +239,9 @@ out of it. No start net is rerouted, which the spare check shows for every start
 its connections and wiring with the release 1.2 DEF. That goal stays in ``signoff/pending`` with a
 ``tool:`` reason, and the spare check stands in for it. Run spares-tool-retry-1 read the
 spares-layout-1 base layout again with ``--only frozen`` under sign-off 1.6d: the seven frozen
-items passed and ``nets_rerouted`` was again 162 (232 s).
+items passed and ``nets_rerouted`` was again 162 (232 s). Run spares-tool-retry-2, at commit
+c577aba under the same version 1.6d (installed before the first retry; no later version is on
+the machine), read the same layout once more: 7 of 7 frozen items, ``nets_rerouted`` 162 (271 s).
 
 Timing against release 1.2
 --------------------------
