@@ -67,3 +67,5 @@ release-9,north,release 1.3 candidate 05c9336 rebuilt from a clean clone; spare 
 spares-drc-2,base,layout of spares-layout-1,GDS,,,,,0 judged on seeds 43 47 53 59 61 67 71,55049,58.8,"sign-off --only drc, seven further seeds: PASS on each; with the default draw and seed 31, 144 of 162 groups lie whole in a drawn window",spares.rst
 spares-drc-2,north,layout of spares-layout-1,GDS,,,,,0 judged on seeds 37 41 59 67 73,54903,64.5,"sign-off --only drc, five seeds: PASS on each; with the default draw, 128 of 148 groups lie whole in a drawn window",spares.rst
 spares-trial-1,north,spare layout of spares-layout-1 with a spare NAND2 on gen_lane[0].u_lane._00805_ and spare_c08_sdfh_1 on clknet_leaf_163__5517_ (3 nets rerouted),GDS,+12.4 (func SS),0,+9.2 (FF),none (3 nets only),0 (sign-off deck; router 0),54903,64.5,"sign-off --only logic,timing,layout,decks at 05c9336: 22 passed (PARTIAL by design)",spares.rst
+spares-drc-3,base,layout of spares-layout-1,GDS,,,,,0 judged on seeds 79 83 89,55049,58.8,"sign-off --only drc, three further seeds: PASS on each; with the earlier draws, 149 of 162 groups lie whole in a drawn window",spares.rst
+spares-drc-3,north,layout of spares-layout-1,GDS,,,,,0 judged on seeds 43 47 53,54903,64.5,"sign-off --only drc, three further seeds: PASS on each; with the earlier draws, 139 of 148 groups lie whole in a drawn window",spares.rst

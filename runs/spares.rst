@@ -56,6 +56,9 @@ Runs
    * - spares-tool-retry-2
      - c577aba
      - the same, once more
+   * - spares-drc-3
+     - b895b25 to ab59437, the layouts of spares-layout-1
+     - ``--only drc`` with seeds 79, 83 and 89 on base and 43, 47 and 53 on north
    * - release-9
      - 05c9336
      - ``make -k signoff RELEASE=1`` in a clean clone (``runs/signoff_release_9.rst``)
@@ -424,23 +427,24 @@ DRC windows
 
 The sign-off's deck runs on a sample of windows, weighted to the dense middle of the die. The
 record run drew its default sample on each floorplan; seed 31 was drawn on base beside it
-(spares-drc-31), and run spares-drc-2 drew seeds 43, 47, 53, 59, 61, 67 and 71 on base and 37,
-41, 59, 67 and 73 on north. Every draw passed with no judged marker (each 38 to 54 minutes at two
-jobs). ``scripts/drc_windows.py --groups`` lists the groups that no drawn window holds whole.
-Together the nine base draws cover 569 of 1,008 windows and hold 144 of the 162 groups whole;
-the six north draws cover 454 of 900 windows and hold 128 of the 148 groups. The router's own
-check of the whole die (``drt::check_drc`` in the final stage, and the sign-off's routing check)
-found no marker on either floorplan. Groups left unchecked by the deck on base (18)::
+(spares-drc-31), run spares-drc-2 drew seeds 43, 47, 53, 59, 61, 67 and 71 on base and 37, 41,
+59, 67 and 73 on north, and run spares-drc-3 (commits b895b25 to ab59437, the same layouts, two
+jobs each beside the release run release-10) drew seeds 79, 83 and 89 on base and 43, 47 and 53
+on north. Every draw passed with no judged marker (each 38 to 55 minutes at two jobs). Two more
+draws of spares-drc-3 (base 97, north 61) were stopped unfinished to free disk space for the
+release run, and count for nothing. ``scripts/drc_windows.py --groups`` lists the groups that no
+drawn window holds whole. Together the twelve base draws cover 618 of 1,008 windows and hold 149
+of the 162 groups whole; the nine north draws cover 510 of 900 windows and hold 139 of the 148
+groups. The router's own check of the whole die (``drt::check_drc`` in the final stage, and the
+sign-off's routing check) found no marker on either floorplan. Groups left unchecked by the
+deck on base (13)::
 
-  spare_c05 spare_c16 spare_c20 spare_c21 spare_c25 spare_c39 spare_s001 spare_s010 spare_s022
-  spare_s059 spare_s084 spare_s089 spare_s106 spare_s108 spare_s115 spare_s116 spare_s131
-  spare_s132
+  spare_c16 spare_c21 spare_c25 spare_c39 spare_s001 spare_s010 spare_s022 spare_s059 spare_s084
+  spare_s106 spare_s116 spare_s131 spare_s132
 
-and on north (20)::
+and on north (9)::
 
-  spare_c02 spare_c27 spare_c33 spare_c35 spare_c36 spare_c38 spare_c40 spare_c42 spare_s048
-  spare_s050 spare_s077 spare_s091 spare_s092 spare_s093 spare_s094 spare_s095 spare_s100
-  spare_s113 spare_s117 spare_s133
+  spare_c02 spare_c33 spare_c35 spare_s048 spare_s050 spare_s077 spare_s093 spare_s117 spare_s133
 
 Not run or unchecked
 --------------------
@@ -448,7 +452,8 @@ Not run or unchecked
 * The release run (release-9, ``make signoff RELEASE=1`` from a clean clone of 05c9336) ended in
   SIGNOFF FAIL on both floorplans on the ``tool:`` row for ``nets_rerouted`` alone
   (``runs/signoff_release_9.rst``); release 1.3 is not signed off.
-* No second mutant seed was drawn on the spare configuration; its default draw passed in
-  spares-record-1 (the function is release 1.2's).
-* The DRC deck has not been run on the groups listed above (18 on base, 20 on north): the last
-  draws added few (seeds 67 and 71 added 5 groups on base, seed 73 added 3 on north).
+* Seeds 29 and 17 were drawn on the spare configuration besides the default draw
+  (``runs/mutants.rst``); the survivors that the extra runs catch are caught only by them, which
+  do not count at a release.
+* The DRC deck has not been run on the groups listed above (13 on base, 9 on north): each draw
+  adds few (the three base draws of spares-drc-3 added 5 groups, the three north draws 11).
