@@ -74,6 +74,10 @@ seed 17 draws is caught now; the survivors are 5, 9 and 25 (all) and 102 (contro
 answered below under the draws on release 1.2 (25 by the idle test, 102 by a probe, 5 and 9 by
 argument). The design's own bench alone catches 86.7% and 95.0%.
 
+The default seed drawn on the spare configuration at d7d0afa with the three extra runs listed
+(``-j 4 --out build/signoff/spares-mutants-default-x``): PASS, 616 s; its survivors are those of
+the default draws below (6, 12, 15, 24; 90, 92), which the extra runs do not reach either.
+
 Draws on release 1.2 (functional ECO 1)
 ---------------------------------------
 
