@@ -503,7 +503,7 @@ Releases
      - e8e2957, release-8 (first 94bcf54, release-7, with the same layouts)
    * - 1.3
      - spare cells for metal-only changes, placed into the routed layouts of 1.2
-     - not signed off: candidate 05c9336, release-9 (SIGNOFF FAIL on one pending goal; see the README)
+     - not signed off: candidate b895b25, release-10 (SIGNOFF FAIL on one pending goal; see the README)
 
 Release 1.2 lets software see that a record with an infinite or NaN sum has left. The
 accumulator downstream adds such a record into the parameter gradients like any other, so a

@@ -62,6 +62,9 @@ Runs
    * - release-9
      - 05c9336
      - ``make -k signoff RELEASE=1`` in a clean clone (``runs/signoff_release_9.rst``)
+   * - release-10
+     - b895b25
+     - the same, with the locked copy beside the clone (``runs/signoff_release_10.rst``)
 
 Start layouts
 -------------
@@ -449,9 +452,10 @@ and on north (9)::
 Not run or unchecked
 --------------------
 
-* The release run (release-9, ``make signoff RELEASE=1`` from a clean clone of 05c9336) ended in
+* The release runs (release-9 from a clean clone of 05c9336, release-10 of b895b25) ended in
   SIGNOFF FAIL on both floorplans on the ``tool:`` row for ``nets_rerouted`` alone
-  (``runs/signoff_release_9.rst``); release 1.3 is not signed off.
+  (``runs/signoff_release_9.rst``, ``runs/signoff_release_10.rst``); release 1.3 is not signed
+  off.
 * Seeds 29 and 17 were drawn on the spare configuration besides the default draw
   (``runs/mutants.rst``); the survivors that the extra runs catch are caught only by them, which
   do not count at a release.
