@@ -48,7 +48,8 @@ eco-fault: $(ECO_SRC)/files.f
 # let through; written by model/gen_extra_cases.py from the patched model, and played by the
 # locked testbench in the bench mode whose name the files carry
 ECO_EXTRA_RUNS := residual_round product_tie tile_bits
-eco_extra_mode  = $(if $(filter tile_bits,$(1)),backtoback,stress)
+# the bench mode of a run is the name that its case files carry
+eco_extra_mode  = $(basename $(notdir $(wildcard tests/extra/$(1)/*.tiles)))
 
 .PHONY: eco-extra-cases eco-extra-cases-check eco-extra-bench $(addprefix eco-extra-bench-,$(ECO_EXTRA_RUNS))
 

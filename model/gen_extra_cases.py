@@ -190,37 +190,29 @@ class Mutated:
         model, fp, where = self.model, self.fp, self.where
         self.saved = model.backward, model.blend
         if where[0] == "residual":
-            outer, add, one = model.backward, fp.fp32_add, where[1] + 1
-
-            def backward(*args, **kwargs):
-                calls = []
-
-                def adder(a, b):
-                    calls.append(0)
-                    return rtl_fp32_add(a, b, where[2]) if len(calls) == one else add(a, b)
-                fp.fp32_add = adder
-                try:
-                    return outer(*args, **kwargs)
-                finally:
-                    fp.fp32_add = add
-            model.backward = backward
+            self._swap("backward", "fp32_add", where[1] + 1, lambda a, b: rtl_fp32_add(a, b, where[2]))
         else:
             # blend multiplies T by one minus alpha, then T by alpha, then the weight by each color
-            outer, mul, one = model.blend, fp.fp32_mul, where[1] + 3
-
-            def blend(*args, **kwargs):
-                calls = []
-
-                def multiplier(a, b):
-                    calls.append(0)
-                    return rtl_fp32_mul_sticky1(fp, a, b) if len(calls) == one else mul(a, b)
-                fp.fp32_mul = multiplier
-                try:
-                    return outer(*args, **kwargs)
-                finally:
-                    fp.fp32_mul = mul
-            model.blend = blend
+            self._swap("blend", "fp32_mul", where[1] + 3, lambda a, b: rtl_fp32_mul_sticky1(fp, a, b))
         return self
+
+    def _swap(self, stage, operation, call, mutated):
+        """Within each call of the model's stage, the call-th use of the FP32 operation goes to mutated."""
+        model, fp = self.model, self.fp
+        outer, plain = getattr(model, stage), getattr(fp, operation)
+
+        def wrapped(*args, **kwargs):
+            calls = []
+
+            def one(a, b):
+                calls.append(0)
+                return mutated(a, b) if len(calls) == call else plain(a, b)
+            setattr(fp, operation, one)
+            try:
+                return outer(*args, **kwargs)
+            finally:
+                setattr(fp, operation, plain)
+        setattr(model, stage, wrapped)
 
     def __exit__(self, *error):
         self.model.backward, self.model.blend = self.saved
