@@ -71,3 +71,4 @@ spares-drc-3,base,layout of spares-layout-1,GDS,,,,,0 judged on seeds 79 83 89,5
 spares-drc-3,north,layout of spares-layout-1,GDS,,,,,0 judged on seeds 43 47 53,54903,64.5,"sign-off --only drc, three further seeds: PASS on each; with the earlier draws, 139 of 148 groups lie whole in a drawn window",spares.rst
 release-10,base,release 1.3 candidate b895b25 rebuilt from a clean clone; spare layout equal to spares-layout-1,GDS,+5.9 (func SS),0,+11.0 (FF),none (162 tie nets only),0 (sign-off deck; router 0),55049,58.8,"whole sign-off at the release bars (second base run in the same clone; the first lost its faults to a full disk): FAIL on goals alone (nets_rerouted 162, the new tie nets; pending tool row); 30 passed; own layout checks PASS",signoff_release_10.rst
 release-10,north,release 1.3 candidate b895b25 rebuilt from a clean clone; spare layout equal to spares-layout-1,GDS,+12.4 (func SS),0,+9.2 (FF),none (148 tie nets only),0 (sign-off deck; router 0),54903,64.5,"whole sign-off at the release bars: FAIL on goals alone (nets_rerouted 148, the new tie nets; pending tool row); 30 passed; own layout checks PASS",signoff_release_10.rst
+spares-tool-retry-2,base,layout of spares-layout-1,GDS,,,,,,55049,58.8,sign-off --only frozen under 1.6d at c577aba: 7 of 7 items passed; nets_rerouted again 162 (the tie nets; pending tool row stays),spares.rst
