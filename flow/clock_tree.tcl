@@ -175,6 +175,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # the input that each chain's last flop drives on its way to scan_out
+# Placement repair may give the last flop's functional loads and scan_out one buffer tree, so the
+# walk stops at the first buffer whose input net serves anything else, and only that buffer moves
+# to the new end.
 set scan_out_inputs {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -192,6 +195,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         if {[string match $scan_flop_pattern [[$driver getMaster] getName]]} break
         set input [$driver findITerm A]
         set net [$input getNet]
+        if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} break
+    }
+    if {$input eq ""} {
+        error "scan_out\[$chain\] has no buffer behind its port"
     }
     lappend scan_out_inputs $input
 }
