@@ -282,11 +282,12 @@ class Floor:
         width, height = info["size"]
         if not self.m1_clear(x - 0.036, y + 0.02, x + width + 0.036, y + height - 0.02):
             return False
-        # the cell's own M2 (pins and obstructions of flops and XORs) clear of start wiring, with
-        # room for the end-of-line rules
+        # the cell's own M2 (pins and obstructions of flops and XORs) clear of start wiring on its
+        # own and the next tracks, with room for the end-of-line and corner rules; the next
+        # track's centre lies 27 nm from the shape's edge, so its margin must not sit exactly there
         for rect in info["m2"]:
             x1, y1, x2, y2 = transform(rect, (width, height), orient)
-            for track in self.tracks[(self.tracks >= y + y1 - 0.027) & (self.tracks <= y + y2 + 0.027)]:
+            for track in self.tracks[(self.tracks >= y + y1 - 0.030) & (self.tracks <= y + y2 + 0.030)]:
                 if not self.m2_free(float(track), x + x1 - 0.036, x + x2 + 0.036):
                     return False
         for pin in info["pins"].values():
