@@ -1,15 +1,17 @@
 CI_BUILD     := $(BUILD)/ci
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
-LAYOUT_DEF    = $(BUILD)/flow/$(VARIANT)/final.def
+LAYOUT_DEF    = $(FLOW_DIR)/final.def
 
-# steps in order; the flow's checks are not run again once the flow itself has failed
+# steps in order; the flow's checks are not run again once the flow itself has failed. The frozen
+# release 1.1 sources keep their own model, unit and bench steps; release 1.4 is the copy with the
+# patches of eco/ and eco2/ applied, laid out anew on base through its final database.
 CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle bench-reset xcheck signoff-function \
-                eco-model-test eco-bench eco-bench-idle eco-bench-reset eco-extra-cases-check eco-extra-bench \
-                eco-function
-CI_FLOW      := final
-CI_AFTER     := early check-layout-results check-floorplan check-outline check-slvt scan-shift equiv \
-                eco-layout-base eco-equiv eco-scan-shift eco-views-base spares-layout-base spares-check-base
+                eco2-model-test eco2-bench eco2-bench-idle eco2-bench-reset eco2-xcheck eco2-function
+CI_FLOW      := eco2-flow-final
+CI_AFTER     := eco2-flow-early eco2-flow-check-layout-results eco2-flow-check-floorplan eco2-flow-check-outline \
+                eco2-flow-check-slvt eco2-flow-scan-shift eco2-flow-equiv eco2-spares-layout-base eco2-spares-check-base \
+                eco2-views-base
 CI_STEPS     := $(CI_TESTS) $(CI_FLOW) $(CI_AFTER)
 
 .PHONY: test ci signoff-function check-outline check-slvt
@@ -20,39 +22,31 @@ test: $(CI_STEPS)
 signoff-function:
 	$(SIGNOFF) run signoff/bru.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff-function
 
-# the same function checks of release 1.2, on the patched copy that make applies eco/ to
-eco-function:
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/bru_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco-function
+# the same function checks of release 1.4, on the copy that make applies eco/ and eco2/ to
+.PHONY: eco2-function eco2-spares-layout-base eco2-spares-check-base eco2-views-base
+eco2-function:
+	$(MAKE) eco2-src
+	$(SIGNOFF) run signoff/bru_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco2-function
 
-# functional ECO 1 on the base floorplan's routed layout, after the start comparison; the ECO
-# netlist's equivalence with the patched RTL and its scan shift follow as steps of their own
-.PHONY: eco-function eco-layout-base
-eco-layout-base:
-	$(MAKE) VARIANT=base eco-final
+# the spare stage on the new base layout, and the spare check against the committed spare map;
+# the spare netlist's equivalence and scan shift run in make signoff
+eco2-spares-layout-base:
+	$(MAKE) VARIANT=base eco2-spares-final
 
-# both timing views of the base ECO layout, each written in a session of its corner, and the
+eco2-spares-check-base:
+	$(MAKE) VARIANT=base eco2-spares-check
+
+# both timing views of the base spare layout, each written in a session of its corner, and the
 # comparison of the fast view with the slow one
-.PHONY: eco-views-base
-eco-views-base:
-	$(MAKE) VARIANT=base handoff-views-again HANDOFF_FROM=$(BUILD)/eco1/base HANDOFF_DIR=$(BUILD)/eco1/handoff/base
-
-# the spare stage on the base ECO 1 layout, after the comparison with the spare start checksums,
-# and the spare check against the committed spare map; the spare netlist's equivalence and scan
-# shift run in make signoff
-.PHONY: spares-layout-base spares-check-base
-spares-layout-base:
-	$(MAKE) VARIANT=base spares-final
-
-spares-check-base:
-	$(MAKE) VARIANT=base spares-check
+eco2-views-base:
+	$(MAKE) VARIANT=base handoff-views-again HANDOFF_FROM=$(BUILD)/eco2/spares/base HANDOFF_DIR=$(BUILD)/eco2/spares/handoff/base
 
 # outline and pins of the routed design against the flow's settings
-check-outline: $(CI_FLOW)
+check-outline: final
 	$(PYTHON) scripts/check_outline.py --def $(LAYOUT_DEF) --settings flow/settings.tcl --variant $(VARIANT)
 
 # the specification's SLVT share, in the synthesized netlist and the routed design
-check-slvt: $(CI_FLOW)
+check-slvt: final
 	$(PYTHON) scripts/check_slvt.py $(NETLIST) $(LAYOUT_DEF)
 
 # Every step runs in a make of its own with its log in the build folder, so that one failure still

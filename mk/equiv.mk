@@ -1,4 +1,4 @@
-EQUIV_BUILD    := $(BUILD)/ci/equiv
+EQUIV_BUILD    ?= $(BUILD)/ci/equiv
 EQUIV_TOP      := bru_top
 EQUIV_SOURCES  := rtl/files.f
 EQUIV_PLATFORM := flow/platform.tcl

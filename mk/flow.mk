@@ -24,12 +24,17 @@ define content_hash
 endef
 
 # synthesis
+# FLOW_NETLIST lays out a netlist that its own rule makes, such as the patched RTL's
+ifdef FLOW_NETLIST
+NETLIST := $(FLOW_NETLIST)
+else
 $(SYNTH_DIR)/bru_top.sum: tools/synth.tcl flow/platform.tcl constraints/bru_func.sdc rtl/files.f $(RTL_FILES) FORCE
 	$(call content_hash,LANES=$(LANES))
 
 $(NETLIST): $(SYNTH_DIR)/bru_top.sum
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/unit_counts.txt
+endif
 
 synth: $(NETLIST)
 
@@ -121,25 +126,25 @@ check-floorplan: $(FLOW_DIR)/9_placed.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl \
 	    --variant $(VARIANT) --lanes $(LANES)
 
-early: $(FLOW_DIR)/9_placed.odb
-	signoff run signoff/bru.toml -D variant=$(VARIANT) --early $(FLOW_DIR)/placed.def
+FLOW_SIGNOFF := signoff/bru.toml
 
-# Full build of release 1.3 from a clean checkout: synthesis and layout of both release 1.1
-# floorplans, their comparison with the ECO 1 start checksums, functional ECO 1 on each, the
-# comparison of the ECO 1 layouts with the spare stage's start checksums, the spare stage on each,
-# the hand-off views of the spare layouts written and read back, the whole sign-off of each spare
-# layout with signoff/bru_spares.toml, and the project's own checks: the spare and layout checks,
-# equivalence of each spare netlist against the patched RTL and the scan shift simulation of each.
+early: $(FLOW_DIR)/9_placed.odb
+	signoff run $(FLOW_SIGNOFF) -D variant=$(VARIANT) --early $(FLOW_DIR)/placed.def
+
+# Full build of release 1.4 from a clean checkout: the patches of functional ECOs 1 and 2 applied
+# to a copy of the frozen sources, synthesis of that RTL, a new layout of it in both floorplans by
+# the release 1.1 flow, the spare stage on each, the hand-off views of each spare layout written
+# and read back, the whole sign-off of each with signoff/bru_eco2.toml, and the project's own
+# checks: equivalence of each spare netlist against the patched RTL, the scan shift simulation of
+# each, and the spare, floorplan, outline, SLVT, hold-cell and layout-report checks.
 # It runs in the checkout itself and refuses one with changes, so that its figures belong to one
 # commit. Thread counts are pinned, so that a run reproduces the figures in runs/signoff.csv.
 # RECORD names the floorplans whose figures the run writes to runs/signoff.csv (for example
 # RECORD=north); the others are compared with it. RELEASE=1 runs both at the release bars. The
 # planted faults of the sign-off configuration damage copies of the hand-off views and layouts.
-# Releases 1.2, 1.1 and 1.0 are rebuilt by the same target from their own commits. The sign-off
-# of a layout with a frozen start holds about 21 GB while it compares the start and final
-# layouts, so the two floorplans are signed off one after the other, each with eight cores.
-# SIGNOFF_SIDE_BY_SIDE=1 runs the two side by side, in the time of base alone; release-7 used
-# 38 GB of memory and 11 GB of swap that way.
+# Releases 1.3, 1.2, 1.1 and 1.0 are rebuilt by the same target from their own commits. The two
+# floorplans are signed off one after the other, each with eight cores, unless
+# SIGNOFF_SIDE_BY_SIDE=1 is given.
 SIGNOFF_RUN_JOBS ?= 8
 SIGNOFF_SIDE_BY_SIDE ?=
 RECORD ?=
@@ -148,41 +153,32 @@ RELEASE ?=
 signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "make signoff: the checkout has changes"; git status --short; exit 1; }
 	@mkdir -p $(BUILD) && git rev-parse HEAD > $(BUILD)/signoff-commit.txt
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/base $(FLOW_BUILD)/north $(BUILD)/eco1 $(BUILD)/spares
-	$(MAKE) LANES=$(LANES) synth
-	$(MAKE) -j 2 LANES=$(LANES) signoff-start-base signoff-start-north
-	$(MAKE) LANES=$(LANES) eco-synth eco-cones
+	rm -rf $(BUILD)/eco1 $(BUILD)/eco2
+	$(MAKE) LANES=$(LANES) eco2-src
+	$(MAKE) LANES=$(LANES) eco2-synth
 	$(MAKE) -j 2 LANES=$(LANES) signoff-build-base signoff-build-north
 	$(MAKE) -j 2 LANES=$(LANES) signoff-own-base signoff-own-north
 	$(MAKE) $(if $(SIGNOFF_SIDE_BY_SIDE),-j 2,-j 1) LANES=$(LANES) signoff-run-north signoff-run-base
-	$(MAKE) LANES=$(LANES) spares-check-layout
-	@echo "make signoff: both spare floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
+	$(MAKE) LANES=$(LANES) eco2-check-layout
+	@echo "make signoff: both floorplans signed off from commit $$(cat $(BUILD)/signoff-commit.txt)"
 
-# one floorplan's start layout; then both checksum comparisons, ECO 1, the spare stage and the
-# hand-off views of the result, the two floorplans side by side
-signoff-start-%:
-	$(MAKE) LANES=$(LANES) VARIANT=$* layout > $(BUILD)/layout-$*.log 2>&1 || { tail -30 $(BUILD)/layout-$*.log; exit 1; }
-
+# one floorplan's layout, spare stage and hand-off views, the two floorplans side by side
 signoff-build-%:
-	$(MAKE) LANES=$(LANES) VARIANT=$* eco-start > $(BUILD)/eco-start-$*.log 2>&1 || { tail -30 $(BUILD)/eco-start-$*.log; exit 1; }
-	@cat $(BUILD)/eco-start-$*.log
-	$(MAKE) LANES=$(LANES) VARIANT=$* eco-layout > $(BUILD)/eco-layout-$*.log 2>&1 || { tail -30 $(BUILD)/eco-layout-$*.log; exit 1; }
-	$(MAKE) LANES=$(LANES) VARIANT=$* spares-start > $(BUILD)/spares-start-$*.log 2>&1 || { tail -30 $(BUILD)/spares-start-$*.log; exit 1; }
-	@cat $(BUILD)/spares-start-$*.log
-	$(MAKE) LANES=$(LANES) VARIANT=$* spares > $(BUILD)/spares-layout-$*.log 2>&1 || { tail -30 $(BUILD)/spares-layout-$*.log; exit 1; }
-	@cat $(BUILD)/spares/$*/plan.log
-	$(MAKE) LANES=$(LANES) VARIANT=$* spares-handoff > $(BUILD)/handoff-$*.log 2>&1 || { tail -30 $(BUILD)/handoff-$*.log; exit 1; }
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco2-layout > $(BUILD)/layout-$*.log 2>&1 || { tail -30 $(BUILD)/layout-$*.log; exit 1; }
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco2-spares > $(BUILD)/spares-layout-$*.log 2>&1 || { tail -30 $(BUILD)/spares-layout-$*.log; exit 1; }
+	@cat $(BUILD)/eco2/spares/$*/plan.log
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco2-spares-handoff > $(BUILD)/handoff-$*.log 2>&1 || { tail -30 $(BUILD)/handoff-$*.log; exit 1; }
 	@tail -3 $(BUILD)/handoff-$*.log
 
 signoff-run-%:
-	$(SIGNOFF) run signoff/bru_spares.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
-	    --out $(BUILD)/signoff/bru-spares-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
+	$(SIGNOFF) run signoff/bru_eco2.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
+	    --out $(BUILD)/signoff/bru-eco2-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
 
-# equivalence and scan shift of one spare layout, beside its sign-off run
+# equivalence and scan shift of one spare layout
 signoff-own-%:
-	$(MAKE) LANES=$(LANES) VARIANT=$* spares-equiv > $(BUILD)/spares-equiv-$*.log 2>&1 || { tail -30 $(BUILD)/spares-equiv-$*.log; exit 1; }
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco2-spares-equiv > $(BUILD)/spares-equiv-$*.log 2>&1 || { tail -30 $(BUILD)/spares-equiv-$*.log; exit 1; }
 	@tail -3 $(BUILD)/spares-equiv-$*.log
-	$(MAKE) LANES=$(LANES) VARIANT=$* spares-scan-shift > $(BUILD)/spares-scan-$*.log 2>&1 || { tail -30 $(BUILD)/spares-scan-$*.log; exit 1; }
+	$(MAKE) LANES=$(LANES) VARIANT=$* eco2-spares-scan-shift > $(BUILD)/spares-scan-$*.log 2>&1 || { tail -30 $(BUILD)/spares-scan-$*.log; exit 1; }
 	@tail -4 $(BUILD)/spares-scan-$*.log
 
 # the project's own checks of both routed layouts; no more hold cells than release 1.0's signed-off

@@ -6,13 +6,28 @@ SPARE_DIR         := $(SPARE_BUILD)/$(VARIANT)
 SPARE_START_SUMS  := runs/spares_start.sha256
 SPARE_LEFS         = $(filter %.lef,$(STREAM_INPUTS))
 
+# the start layout, its sources, and the flops that joined its chains after stitching; a start
+# that the same run lays out (SPARE_START_SUMS empty) has no checksums to meet
+SPARE_FROM        := $(ECO_DIR)
+SPARE_SOURCES     := $(ECO_SRC)/files.f
+SPARE_STAGES      := $(ECO_SYNTH_DIR)/stages
+SPARE_GRID_FROM   := $(START_DIR)
+SPARE_ADDED       := --added $(ECO_NEW_FLOPS)
+SPARE_NAME        := bru-spares
+
 .PHONY: spares spares-start spares-plan spares-place spares-route spares-final
 
-$(SPARE_DIR)/start.ok: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(SPARE_START_SUMS) scripts/eco_start.py
+ifneq ($(SPARE_START_SUMS),)
+$(SPARE_DIR)/start.ok: $(SPARE_FROM)/final.odb $(SPARE_FROM)/final.gds $(SPARE_START_SUMS) scripts/eco_start.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_start.py --sums $(SPARE_START_SUMS) --name $(VARIANT) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds > $@.log 2>&1; \
+	$(PYTHON) scripts/eco_start.py --sums $(SPARE_START_SUMS) --name $(VARIANT) $(SPARE_FROM)/final.def $(SPARE_FROM)/final.gds > $@.log 2>&1; \
 	  status=$$?; cat $@.log; test $$status -eq 0
 	@mv $@.log $@
+else
+$(SPARE_DIR)/start.ok: $(SPARE_FROM)/final.odb $(SPARE_FROM)/final.gds
+	@mkdir -p $(@D)
+	sha256sum $(SPARE_FROM)/final.def $(SPARE_FROM)/final.gds > $@
+endif
 
 spares-start: $(SPARE_DIR)/start.ok
 
@@ -21,7 +36,7 @@ $(SPARE_DIR)/plan.sum: $(SPARE_DIR)/start.ok scripts/spare_plan.py FORCE
 	$(call content_hash,VARIANT=$(VARIANT))
 
 $(SPARE_DIR)/plan.tcl: $(SPARE_DIR)/plan.sum
-	$(PYTHON) scripts/spare_plan.py --def $(ECO_DIR)/final.def --lef $(SPARE_LEFS) \
+	$(PYTHON) scripts/spare_plan.py --def $(SPARE_FROM)/final.def --lef $(SPARE_LEFS) \
 	    --tcl $@ --json $(SPARE_DIR)/plan.json > $(SPARE_DIR)/plan.log 2>&1 || { tail -20 $(SPARE_DIR)/plan.log; exit 1; }
 	@cat $(SPARE_DIR)/plan.log
 
@@ -32,7 +47,7 @@ $(SPARE_DIR)/$(1).sum: flow/$(2).tcl flow/settings.tcl flow/platform.tcl $(3) FO
 	$$(call content_hash,VARIANT=$(VARIANT) LANES=$(LANES))
 
 $(SPARE_DIR)/$(1).odb: $(SPARE_DIR)/$(1).sum
-	FLOW_DIR=$(SPARE_DIR) SPARE_START_DB=$(ECO_DIR)/final.odb SPARE_PLAN=$(SPARE_DIR)/plan.tcl \
+	FLOW_DIR=$(SPARE_DIR) SPARE_START_DB=$(SPARE_FROM)/final.odb SPARE_PLAN=$(SPARE_DIR)/plan.tcl \
 	    $$(PNR_RUN) flow/$(2).tcl > $(SPARE_DIR)/$(1).log 2>&1 || { tail -30 $(SPARE_DIR)/$(1).log; exit 1; }
 endef
 
@@ -88,7 +103,7 @@ SPARE_MAP := doc/spare_map.rst
         spares-map spares-handoff spares-picture
 
 spares-check:
-	$(PYTHON) scripts/check_spares.py --def $(SPARE_DIR)/final.def --start $(ECO_DIR)/final.def --lef $(SPARE_LEFS) \
+	$(PYTHON) scripts/check_spares.py --def $(SPARE_DIR)/final.def --start $(SPARE_FROM)/final.def --lef $(SPARE_LEFS) \
 	    --map $(SPARE_MAP) --variant $(VARIANT)
 
 spares-check-layout:
@@ -107,12 +122,12 @@ spares-check-layout:
 
 # the power grid is release 1.1's, so its check reads the release 1.1 layout's folder
 spares-check-results: $(SPARE_DIR)/final.odb $(SPARE_SHIFT_REPORTS)
-	$(PYTHON) scripts/check_layout_results.py --flow-dir $(SPARE_DIR) --eco-start $(START_DIR) --spares --name bru-spares \
+	$(PYTHON) scripts/check_layout_results.py --flow-dir $(SPARE_DIR) --eco-start $(SPARE_GRID_FROM) --spares --name $(SPARE_NAME) \
 	    --variant $(VARIANT) --pending signoff/pending
 
-spares-equiv: EQUIV_SOURCES = $(ECO_SRC)/files.f
+spares-equiv: EQUIV_SOURCES = $(SPARE_SOURCES)
 spares-equiv: $(SPARE_DIR)/final.odb
-	$(call equiv_prove,$(SPARE_DIR)/final.v,$(SPARE_BUILD)/equiv/$(VARIANT),$(ECO_SYNTH_DIR)/stages)
+	$(call equiv_prove,$(SPARE_DIR)/final.v,$(SPARE_BUILD)/equiv/$(VARIANT),$(SPARE_STAGES))
 
 # the chains are release 1.2's: its stitched flops and the three of ECO 1, with the spare flops on none
 spares-scan-shift: $(SPARE_DIR)/final.odb
@@ -120,7 +135,7 @@ spares-scan-shift: $(SPARE_DIR)/final.odb
 
 spares-scan-shift-only:
 	@$(MAKE) --no-print-directory scan-shift-only SCAN_NETLIST=$(SPARE_DIR)/final.v SCAN_BUILD=$(SPARE_BUILD)/scan/$(VARIANT) \
-	    SCAN_TRACE_ARGS="--added $(ECO_NEW_FLOPS) --spare-prefix spare_"
+	    SCAN_TRACE_ARGS="$(SPARE_ADDED) --spare-prefix spare_"
 
 # the spare map of both floorplans, delivered with the integration notes
 spares-map: scripts/spare_map.py
