@@ -76,6 +76,11 @@ eco2-fault: $(ECO2_SRC)/files.f
 	  if test -s $$log && ! { $(call bench_verdict,$$log); }; then caught="$$caught $$run"; fi; done; \
 	if test -n "$$caught"; then echo "$(FAULT) caught by$$caught"; else echo "$(FAULT) not caught by $(RUNS)"; exit 1; fi
 
+# four-state reset simulation of the twice-patched RTL
+.PHONY: eco2-xcheck
+eco2-xcheck: $(ECO2_SRC)/files.f
+	@$(ECO_BENCH_MAKE) xcheck XCHECK_SOURCES=$(ECO2_SRC)/files.f XCHECK_BUILD=$(ECO2_BUILD)/xcheck
+
 # synthesis of the twice-patched RTL with the release's own script, settings and constraints
 ECO2_SYNTH_DIR := $(ECO2_BUILD)/synth
 ECO2_NETLIST   := $(ECO2_SYNTH_DIR)/bru_top.v

@@ -19,6 +19,6 @@ $(RESET_EXE): $(RESET_BENCH) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_LIST)
 	  > $(RESET_BUILD)/build.log 2>&1 || (grep -A4 '%Error' $(RESET_BUILD)/build.log | head -40; exit 1)
 
 $(RESET_TARGETS): bench-reset-%: $(RESET_EXE) $(BENCH_DATA)/small.west.hex $(BENCH_DATA)/small.lanes1.east.hex
-	@$(RESET_EXE) +low_edges=$* > $(RESET_BUILD)/edges_$*.log 2>&1; \
+	@$(RESET_EXE) +low_edges=$* +cases=$(BENCH_DATA) > $(RESET_BUILD)/edges_$*.log 2>&1; \
 	if grep -q '^SHORT RESET PASS' $(RESET_BUILD)/edges_$*.log && ! grep -q -e 'SHORT RESET FAIL' -e '%Error' -e '%Fatal' $(RESET_BUILD)/edges_$*.log; \
 	then echo "short reset over $* edges PASS"; else echo "short reset over $* edges FAIL"; tail -n 5 $(RESET_BUILD)/edges_$*.log; exit 1; fi

@@ -64,11 +64,15 @@ module bru_short_reset_tb;
   int beat_total = 0;
   int beat = 0;
 
+  // the case folder of the sources under test, tests/cases unless +cases names another
+  string cases = "tests/cases";
+
   initial begin
+    void'($value$plusargs("cases=%s", cases));
     for (int b = 0; b < WEST_DEPTH; b++) west_memory[b] = WEST_END;
     for (int r = 0; r < EAST_DEPTH; r++) east_memory[r] = EAST_END;
-    $readmemh("tests/cases/small.west.hex", west_memory);
-    $readmemh("tests/cases/small.lanes1.east.hex", east_memory);
+    $readmemh({cases, "/small.west.hex"}, west_memory);
+    $readmemh({cases, "/small.lanes1.east.hex"}, east_memory);
     while (west_memory[beat_total] !== WEST_END) beat_total++;
   end
 
