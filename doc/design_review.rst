@@ -322,3 +322,81 @@ come from the spare stage on the rebuilt release 1.2 layouts (``runs/spares.rst`
        spare. A later release reports it again from its own spare map and does not hold it
      - the spare map (``doc/spare_map.rst``) and the reach report of the spare check, which
        counts only spares whose inputs are all tied and outputs open
+
+Crossing and pair-math mends
+----------------------------
+
+The change of release 1.4 was reviewed against the statement of work and its plan, before its
+layout was signed off. The reviewer worked the exactness of 1 - alpha over every TF32 alpha
+between ``ALPHA_MIN`` and ``ALPHA_MAX``, the unchanged record latency, a single ``CONTROL`` write
+with the loader idle, a write racing a header, a core reset after the core served a read, an APB
+reset in mid-handshake and both power-up orders without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - a core reset of four edges passes between two ``clk_apb`` edges, so the APB domain never
+       relaunches ``CONTROL`` and the loader, whose copy was reset to 0, refuses every header
+     - high, as the plan was written
+     - none in the design: the core holds ``config_valid`` low from the reset until its next
+       take, a level that the APB domain cannot miss, and relaunches on it. The plan now
+       describes that level
+     - the short reset test (``make bench-reset``, one to three edges, with headers after the
+       pulse) and run ``control_reset`` (a reset of four edges with ``CONTROL`` = 1 kept)
+   * - C2
+     - a read request that reaches the core during a core reset is acknowledged without being
+       served, so the read returns the previous read's value without ``apb_pslverr``
+     - high, as the plan was written
+     - none in the design: the acknowledge is set only when the core serves a request, which it
+       does only out of reset. The plan said the acknowledge followed the request alone and
+       now says this
+     - run ``status_reset`` (42 reads across core resets) and the planted faults
+       ``eco2_status_acknowledge_reset`` and ``eco2_snapshot_in_reset``
+   * - C3
+     - the end of a write's blocking window was an internal event, and the interface page's
+       "second edge while these conditions hold" could not be checked against it
+     - medium
+     - the interface page bounds the header instead: at most twelve ``clk_apb`` cycles after
+       the write completes, derived in the plan
+     - runs ``control_reset`` and ``control_boundary``, which hold every admitted header to
+       that bound
+   * - C4
+     - back-to-back writes: a launch at the edge of a write carries the value before it, which
+       the nine-cycle figure did not allow for, and a write whose dirty flag a launch clears at
+       the same edge would be lost
+     - medium
+     - the write wins over the launch's clear, so it stays owed and goes with the next transfer.
+       The plan derives the worst case (a launch at the write's own edge): taken within eight
+       and a header within twelve ``clk_apb`` cycles of completion
+     - run ``control_boundary`` case (a), writes of 1 and then 0 in one gap
+   * - C5
+     - the outcome of an access in the first cycle after a core reset ends, and the first
+       header after it, were left open
+     - medium
+     - the interface page gives both: ``apb_pslverr`` possible up to the third ``clk_apb``
+       edge after the domain leaves reset, and the first header within twelve ``clk_apb``
+       cycles
+     - run ``control_reset`` (first header after a reset of four edges). The ``apb_pslverr``
+       window is derived, not run
+   * - C6
+     - the blocking window cannot start before the fourth ``clk_core`` edge after the write's
+       setup edge when the first synchronizer stage resolves late
+     - low
+     - the interface page says fourth. The write completes about eleven core edges after its
+       setup edge, so the collision rule holds either way
+     - run ``control_boundary`` (writes a full load gap before the header)
+   * - C7
+     - an APB reset while a copy waits in the core, and a header dropped for N above 256, were
+       not said to end or keep the wait
+     - low
+     - the plan says the loader counts as between tiles whenever it waits for a header, a dropped
+       one included, and the interface page keeps its rule that an APB reset discards a write
+       that the core has not taken
+     - reading of the RTL; not run

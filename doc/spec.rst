@@ -363,8 +363,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Both floorplans carry spare cells for fixes that change only metal and vias. They are placed
-into the free sites of the routed release 1.2 layouts by the spare stage (``make spares``), so
-no start cell or start wire moves. There are two kinds of group.
+into the free sites of the routed layout by the spare stage, so no cell or wire of the routed
+layout moves. There are two kinds of group.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +439,8 @@ A group uses free sites only, outside the macro halos (the rows are cut 1 um aro
 and off the tap cells and their column in the rows above and below. The block has no pin
 placement blockages. No start M1 wire may lie over a spare cell, each spare pin needs at least
 two M2 tracks free of start wiring over it, and the M2 shapes of the flops and XOR gates must
-stand 36 nm clear of start M2, so that the ties and later fixes can reach the pins.
+stand 36 nm clear of start M2 on their own and the neighbouring tracks, so that the ties and
+later fixes can reach the pins.
 
 Every spare input, the flops' D, SI, SE and clock pins included, is tied low by its group's
 TIELO, so every spare output is a known constant. The cluster's TIEHI is left for fixes that
@@ -504,6 +505,10 @@ Releases
    * - 1.3
      - spare cells for metal-only changes, placed into the routed layouts of 1.2
      - not signed off: candidate b895b25, release-10 (SIGNOFF FAIL on one pending goal; see the README)
+   * - 1.4
+     - ``CONTROL`` taken before the next header, core-register reads across a core reset, 1 - alpha
+       exact in FP32, made as a new layout with the spare cells of 1.3
+     - not signed off yet
 
 Release 1.2 lets software see that a record with an infinite or NaN sum has left. The
 accumulator downstream adds such a record into the parameter gradients like any other, so a
@@ -598,4 +603,74 @@ the only exceptions.
    * - workload power at SS
      - at most 220 mW
    * - setup and hold in both modes at SS and FF, IR drop, pins, chains
+     - as for release 1.2
+
+Release 1.4 has the core take a ``CONTROL`` write before it accepts the next header, keeps a
+core-register read that the core took before a core reset, and forms 1 - alpha exactly in FP32.
+The port behaviour is given in the interface page (sections Tile stream, Tile computation,
+Registers and Collisions). Ports, record format, record latency (24 cycles), throughput, the
+other registers and the spare cells stay as in release 1.3.
+
+The configuration crossing is a four-phase handshake. The APB side launches a transfer of
+``CONTROL`` after a write, or whenever the core reports through its ``config_valid`` level that
+it holds no copy, which it does from a core reset until its next take. A level held that long
+cannot be missed by a short core reset. A write made while a transfer is on its way is sent by
+the next one. Release 1.4 adds a third level, ``config_owed``, which is set in the APB domain at
+the edge that samples a ``CONTROL`` write's setup phase, or by the launch that follows a core
+reset, and falls when the acknowledge of a transfer with no later write returns. A launch at the
+edge of a write carries the value before it, and the write stays owed. The level crosses through
+a two-flop synchronizer. The loader accepts no header while the synchronized level is high or a
+copy waits in the core, so no tile starts under a value older than a write that completed before
+its header was accepted. The loader counts as between tiles whenever it waits for a header,
+after a dropped header too.
+
+In the worst case a write is sampled at the ``clk_apb`` edge W at which a transfer of the old
+value is launched. That transfer's acknowledge is seen at W + 2 and its request falls at W + 3,
+the acknowledge is seen low at W + 5, the write's own transfer is launched at W + 6 and taken by
+the core before W + 7, and ``config_owed`` falls at W + 9. Each of the three synchronizer
+crossings into the APB domain can resolve one edge late, and the loader sees the level fall
+about three ``clk_core`` cycles later. The write completes at W + 1, so the core takes it at most
+eight ``clk_apb`` cycles and a waiting header is accepted at most twelve ``clk_apb`` cycles after
+the write completes. ``CONTROL`` is written between batches, so this costs no throughput.
+
+In the status crossing the core sets the acknowledge only when it serves a request, which it
+does only out of reset, and clears it only when the request falls. The core reset does not clear
+it. ``snapshot`` is therefore loaded once for each request and held from the acknowledge until
+the request falls, across a core reset too, which its qualified crossing and the 900 ps bound of
+the constraints rely on. A read that the core took before a reset returns the sampled value, or
+``apb_pslverr`` when the APB domain sees the reset first. A request that arrives while the core
+is in reset is served after it, or dropped with ``apb_pslverr`` once the APB domain sees the
+reset.
+
+The forward unit forms 1 - alpha with an FP32 adder of the same two-cycle latency, and its whole
+result feeds the FP32 transmittance product. alpha is a TF32 value of at least ``ALPHA_MIN``,
+above 2\ :sup:`-8`, so its last bit weighs at least 2\ :sup:`-18` and 1 - alpha is exact in
+FP32. A TF32 1 - alpha carries a relative error of up to 2\ :sup:`-12` into every layer, and a
+pixel that blends 256 layers just above ``ALPHA_MIN`` then misses the accuracy bound of the
+interface page by a factor of about three.
+
+The wider multiplier operand changes most of the transmittance multiplier, which a functional ECO
+on the routed layouts could only place into scattered free sites. Release 1.4 is therefore a new
+layout of the RTL with the patches of ``eco/`` and ``eco2/`` applied, made by the release 1.1
+flow scripts and floorplans unchanged, with the release 1.3 spare stage run on the routed
+result. The ECO 1 stage and the start checksums of releases 1.2 and 1.3 are not part of its
+build. The layouts are signed off by a configuration of their own with the locked limits and the
+design description of the twice-patched RTL. It has no frozen set, because a new layout has no
+signed-off start, and the spare stage's own check compares each spare layout with the routed
+layout that the same build made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.4 target
+     - limit, each floorplan
+   * - setup and hold in both modes at SS and FF, IR drop, pins, chains, utilization, SLVT share
+     - as for release 1.1
+   * - hold cells
+     - no more than release 1.0 (6,794 base, 6,347 north), as for release 1.1
+   * - workload power at SS
+     - at most 220 mW
+   * - spare cells
+     - as for release 1.3, against the routed layout before the spare stage
+   * - record latency and throughput
      - as for release 1.2
