@@ -210,15 +210,15 @@ Clocks and resets
 ``clk_core`` (0.9 ns) enters at the south edge and is distributed from a root at the centre of
 the core. ``clk_apb`` (10 ns) is asynchronous to it, and either clock may start first. Both
 resets are active low and may assert at any time, in either order, and both clocks must run while
-they are low, because each reset reaches its domain through a synchronizer.
+they are low, because each reset reaches its domain through a synchronizer. At power-up a reset
+pin may be low before its clock starts. The domain counts as reset once four edges of its clock
+have passed with the pin low.
 
 .. list-table::
    :header-rows: 1
 
    * - requirement
      - value
-   * - edges with the reset low before the domain counts as reset
-     - four of the domain's clock
    * - domain's logic and ports enter reset
      - together, at the second edge of its clock after the pin falls
    * - domain's logic and ports leave reset
@@ -233,7 +233,7 @@ they are low, because each reset reaches its domain through a synchronizer.
    * - APB reset alone
      - the register file returns to its defaults; the core keeps its configuration until
        ``CONTROL`` is next written
-   * - APB access to a core register during core reset
+   * - APB access to a core register that starts during core reset
      - completes with ``apb_pslverr``, without effect
 
 No port changes between edges of its own clock. The full behaviour at the ports is in the

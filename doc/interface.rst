@@ -219,10 +219,15 @@ Beats are taken as follows.
 * A header with N = 0 is taken with its 64 target beats and produces nothing.
 * A header with N above 256 sets ``ERROR.count_over``. It and every beat up to the next header
   are dropped, and the tile produces nothing.
-* A header is accepted only while ``CONTROL.enable`` is 1 in the core and a tile buffer is
-  free. Two tile buffers exist, so a tile can load while the previous one is processed.
-  ``west_ready`` is low while a header waits for a buffer. Record and target beats of a tile
-  that has started loading are accepted every cycle.
+* A header is accepted only while ``CONTROL.enable`` is 1 in the core, the core holds the
+  value of the last ``CONTROL`` write (section Registers) and a tile buffer is free. Two tile buffers exist,
+  so a tile can load while the previous one is processed. Tiles with N of 1 to 256 are loaded
+  into buffers 0 and 1 in turn, starting with buffer 0 after a core reset.
+* ``west_ready`` is low while a header waits. A header that waits only for a buffer is accepted
+  at the second ``clk_core`` edge after the buffer is freed.
+* The beat after a header is refused for one cycle while the header is decoded. The tile's
+  later record and target beats are accepted every cycle.
+* ``west_valid`` may fall, and ``west_data`` change, before a beat is accepted.
 
 Gradient records (east)
 -----------------------
@@ -272,22 +277,24 @@ For each pair of Gaussian i and pixel p, with P, Q, R, O and the colors converte
 #. The pair is skipped if power is NaN or below ``LN_MIN``, or if T is zero.
 #. Otherwise G = exp(power), alpha = min(``ALPHA_MAX``, O G), and the pair is skipped if
    alpha is NaN or below ``ALPHA_MIN``.
-#. For a pair that is not skipped, T' = T x (1 - alpha) in FP32. If T' is below ``T_END`` the
-   pixel ends: T is written as +0, C is left unchanged and the pair counts as skipped. Otherwise
-   C = C + color x (T x alpha) per channel (FP32) and T = T'.
+#. For a pair that is not skipped, T' = T x (1 - alpha), with 1 - alpha (exact) and the
+   product in FP32. If T' is below ``T_END`` the pixel ends: T is written as +0, C is left
+   unchanged and the pair counts as skipped. Otherwise C = C + color x (T x alpha) per channel
+   (FP32) and T = T'.
 
 The backward pass takes, for each pair, T\ :sub:`i` (T before the pair), alpha and G as the
 replay stored them (alpha = G = 0 for a skipped pair), the list-end color C, the target color
 and S (+0 for Gaussian N-1).
 
 #. If alpha is zero, all nine gradients are +0 and S is unchanged.
-#. dC = 2 TF32(C - target) per channel, d = color - S per channel.
+#. dC = 2 TF32(C - target) per channel, with the difference in FP32, and d = color - S per
+   channel.
 #. A = (dC\ :sub:`r` d\ :sub:`r` + dC\ :sub:`g` d\ :sub:`g`) + dC\ :sub:`b` d\ :sub:`b`,
    dalpha = TF32(T\ :sub:`i`) A.
 #. dL/d color = (alpha TF32(T\ :sub:`i`)) dC, dL/d opacity = G dalpha, and
    g = (G O) dalpha.
-#. dL/d mean x = g (P u), dL/d mean y = g (Q u + R v), dL/d conic a = g (-0.5 dx dx),
-   dL/d conic b = g (-dx dy), dL/d conic c = g (-0.5 dy dy).
+#. dL/d mean x = g (P u), dL/d mean y = g (Q u + R v), dL/d conic a = g (-0.5 (dx dx)),
+   dL/d conic b = g (-dx dy), dL/d conic c = g (-0.5 (dy dy)).
 #. S = S + alpha d per channel.
 
 Every operation in the pair math is TF32 unless marked FP32. The clamp of alpha at
@@ -302,9 +309,16 @@ their sum.
 Accuracy
 --------
 
-The bit-exact results differ from a float64 evaluation of the same rasterization, which takes
-the same skip and end decisions, by less than the tolerance given with the model's test report
-(``make model-test``). The float64 gradients are checked against finite differences.
+The bit-exact results are compared with a float64 evaluation of the same rasterization, which
+takes the same skip and end decisions and forms the conic from the factors without rounding
+(``make model-test``). Each FP32 sum of a record lies within 2\ :sup:`-6` M of the float64 sum.
+M adds the tile's pair terms of that gradient with every inner sum taken over absolute values
+(color - S as \|color\| + \|S\|, u as \|p dx\| + \|q dy\|), each pair weighted by
+1 + kappa/16 with kappa = \|u\| (\|p dx\| + \|q dy\|) + v\ :sup:`2`. A sum whose M is zero is
+exactly zero. The float64 backward takes dL/dC from the block's own list-end color, each channel
+of which lies within 2\ :sup:`-6` M\ :sub:`C` of the float64 color. M\ :sub:`C` adds
+T\ :sub:`i` alpha\ :sub:`i` (\|color\ :sub:`i`\| + \|S\ :sub:`i`\|) (1 + kappa\ :sub:`i`/16)
+over the pixel's pairs. The float64 gradients are checked against finite differences.
 
 Timing
 ------
@@ -322,27 +336,33 @@ loaded. A tile of N Gaussians therefore takes 768 N / ``LANES`` cycles.
      - cycles
      - meaning
    * - ``START_DELAY``
-     - 29
+     - 28
      - from the edge that accepts a tile's last target beat to the edge at which the banks
        sample the tile's first pair, when the lanes are free
    * - ``K_REC``
      - 24 + 2 log\ :sub:`2` ``LANES`` (24 at one lane)
      - from the edge at which the replay bank samples the address of a Gaussian's last pixel
-       to the cycle in which ``east_valid`` is high with its record; at most 32
+       to the edge that puts its record on the port (``east_valid`` is high in the cycle after
+       it, and the record is sampled at the port at the next edge); at most 32
 
-The record of the backward sweep with number s in its tile (counting every sweep from 0)
-appears K\ :sub:`REC` cycles after t\ :sub:`0` + s S + S - 1, where t\ :sub:`0` is the edge at
-which the banks sample the tile's first pair. t\ :sub:`0` is ``START_DELAY`` cycles after the
-tile's last target beat is accepted, or the edge that follows the previous tile's last sweep,
-whichever is later. Records therefore leave with a fixed latency, and the accumulator
-downstream can book its slots on it.
+The banks sample the pairs of a tile's sweep s (counting every sweep from 0) at edges
+t\ :sub:`0` + s S to t\ :sub:`0` + s S + S - 1, where t\ :sub:`0` is the edge at which they
+sample the tile's first pair. The tile's last sweep is therefore followed by edge
+t\ :sub:`0` + 3 N S. t\ :sub:`0` is ``START_DELAY`` cycles after the edge that accepts the
+tile's last target beat, or the edge that follows the previous tile's last sweep, whichever is
+later. The record of the backward sweep s is put on the port at edge
+t\ :sub:`0` + s S + S - 1 + K\ :sub:`REC` and sampled at the port at the edge after. Records
+therefore leave with a fixed latency, and the accumulator downstream can book its slots on it.
 
 Registers
 ---------
 
 The register file is a 32-bit APB3 slave on ``clk_apb``. Accesses take two cycles, plus wait
 states for the registers marked core, which are read or written through a handshake with the
-core clock domain.
+core clock domain. An access completes at the ``clk_apb`` edge after the one that samples its
+setup phase (``apb_psel`` high, ``apb_penable`` low), or at the fifth edge after it for a core
+register, unless the core is in reset or the handshake of an earlier core-register access is
+still returning.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +386,7 @@ core clock domain.
      - ``STATUS``
      - RO, core
      - 0
-     - bit 0 ``busy``, bit 1 buffer 0 full, bit 2 buffer 1 full
+     - bit 0 ``busy``, bit 1 buffer 0 full, bit 2 buffer 1 full (see STATUS fields)
    * - 0x00C
      - ``ERROR``
      - RW1C, core
@@ -376,7 +396,7 @@ core clock domain.
      - ``TILES``
      - RO, core
      - 0
-     - tiles completed, wrapping
+     - tiles with N of 1 to 256 completed, wrapping
    * - 0x014
      - ``RECORDS``
      - RO, core
@@ -388,10 +408,45 @@ core clock domain.
      - ``LANES``
      - number of pixel lanes
 
-Other addresses read 0 and complete with ``apb_pslverr``. A write of ``CONTROL`` is held in the
-APB domain and copied to the core's own register between tiles, so a tile always finishes with
-the configuration it started with. A read of ``CONTROL`` returns the value last written.
-Write-data bits outside a register's fields are ignored.
+Other addresses read 0 and complete with ``apb_pslverr``. A write to a read-only register
+(``ID``, ``STATUS``, ``TILES``, ``RECORDS``, ``LANES``) completes without ``apb_pslverr`` and has
+no effect. Write-data bits outside a register's fields are ignored. A read of ``CONTROL``
+returns the value last written.
+
+A write of ``CONTROL`` is held in the APB domain and copied to the core's own register, so a
+tile always finishes with the configuration it started with. The core takes a ``CONTROL`` write
+while its loader is between tiles, at most eight ``clk_apb`` cycles after the write completes if
+the loader is between tiles then. A header offered later is judged by the written value. From
+the fourth ``clk_core`` edge after the edge that samples the write's setup phase, the loader
+accepts no header until the core holds the written value. If ``CONTROL.enable`` is then 1 and a
+tile buffer is free, a waiting header is accepted at most twelve ``clk_apb`` cycles after the
+write completes.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+
+   * - bit
+     - field
+     - 1 while
+   * - 0
+     - ``busy``
+     - from the second ``clk_core`` edge after the edge that accepts the last target beat of a
+       tile with N of 1 to 256, until S + 41 edges after the edge that follows the last sweep of
+       the last such tile (section Timing)
+   * - 1
+     - buffer 0 full
+     - from the edge after the one that accepts the last target beat of a tile loaded into
+       buffer 0 until the buffer is freed at edge t\ :sub:`0` + 3 N S - 23 of that tile, 23
+       edges before the edge that follows its last sweep
+   * - 2
+     - buffer 1 full
+     - the same for buffer 1
+   * - 31:3
+     -
+     - never, read 0
+
+``TILES`` counts a tile at the edge at which its buffer is freed, and ``RECORDS`` counts a record
+at the edge at which it is sampled at the port.
 
 .. list-table:: ERROR fields
    :header-rows: 1
@@ -419,12 +474,13 @@ writing 0 leaves it as it is, so a write of 1 clears ``count_over`` alone, 2 cle
 ``gradient_not_finite`` alone and 3 clears both. In releases 1.0 and 1.1 bit 1 reads 0 and
 write-data bit 1 is ignored.
 
-``gradient_not_finite`` is set at the second ``clk_core`` edge after the edge that puts the
-record on the port (``east_valid`` high). An access to a core register reaches the core as a
-request, which is raised at the ``clk_apb`` edge after the one that takes the access, or later
-while the handshake of an earlier core-register access is still returning. The core takes the
-request within four ``clk_core`` cycles of that edge. A clear takes effect, and a read samples
-the bits, at the ``clk_core`` edge that takes the request.
+``count_over`` is set at the second ``clk_core`` edge after the edge that accepts the dropped
+header, and ``gradient_not_finite`` at the second ``clk_core`` edge after the edge that puts the
+record on the port. An access to a core register reaches the core as a request, which is raised
+at the ``clk_apb`` edge after the one that samples its setup phase, or later while the handshake
+of an earlier core-register access is still returning. The core takes the request within four
+``clk_core`` cycles of that edge. A clear takes effect, and a read samples the bits, at the
+``clk_core`` edge that takes the request.
 
 Resets
 ------
@@ -445,8 +501,12 @@ the pin rises. In shift mode (``scan_mode`` = 1) the pins act directly.
        falls, together with the logic behind them, and stay low until release. The tile in
        flight, any loaded tile and any partial records are discarded. After release the loader
        drops beats until a header, and the core takes ``CONTROL`` again from the APB domain
-       before it accepts one. Core registers answer APB accesses with ``apb_pslverr`` meanwhile.
-       Both ``ERROR`` bits, ``TILES`` and ``RECORDS`` return to 0.
+       before it accepts one. With ``CONTROL.enable`` at 1 and no write since, a header offered
+       from release is accepted at most twelve ``clk_apb`` cycles after the domain leaves reset.
+       Core registers answer APB accesses with ``apb_pslverr`` meanwhile, and an access whose
+       setup phase is sampled at one of the first three ``clk_apb`` edges after the domain
+       leaves reset may still be answered so. Both ``ERROR`` bits, ``TILES`` and ``RECORDS``
+       return to 0.
    * - APB reset alone
      - ``apb_pready`` is low from the second ``clk_apb`` edge after the pin falls. The register
        file returns to its defaults, so ``CONTROL`` reads 0, and a ``CONTROL`` write that the
@@ -471,8 +531,9 @@ Collisions
 
    * - case
      - outcome
-   * - APB write of ``CONTROL`` while a tile runs
-     - taken at once in the APB domain, applied in the core at the next tile boundary
+   * - APB write of ``CONTROL`` and a header
+     - a header accepted before the write completes is judged by the previous value, and one
+       accepted after it by the written value
    * - an ``ERROR`` bit set in the ``clk_core`` cycle in which the core takes a write that
        clears it
      - the set wins and the bit stays 1, for ``count_over`` and ``gradient_not_finite`` alike
@@ -491,6 +552,8 @@ Collisions
      - never happens by construction (odd write-back distance), and an assertion in the bank
        wrapper fails if it does
    * - APB access to a core register during core reset
-     - completes with ``apb_pslverr``, without effect
+     - completes with ``apb_pslverr``, without effect. An access that the core took before the
+       reset completes normally (a read with the value that the core sampled) or with
+       ``apb_pslverr``, whichever of the core's answer and the reset reaches the APB domain first
    * - header with N above 256
      - dropped with the beats up to the next header, ``ERROR.count_over`` set
