@@ -77,11 +77,7 @@
       "+test=workload",
       "+test=random",
       "+test=late",
-      "+test=not_finite",
-      "+test=remain",
-      "+test=control_reset",
-      "+test=control_boundary",
-      "+test=status_reset"
+      "+test=not_finite"
     ]
   },
   "spec": "doc/interface.rst",

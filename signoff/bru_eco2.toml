@@ -50,6 +50,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# runs of release 1.4's mends, beyond the twelve that the bench may have; the planted ECO 2
+# faults run them on a clean copy too, so a release still requires them to pass
+[[extra_bench]]
+top = "bru_tb"
+files = ["build/eco2/src/tb/bru_tb.sv"]
+plusargs = { control_reset = "+test=control_reset", control_boundary = "+test=control_boundary", status_reset = "+test=status_reset", remain = "+test=remain" }
+
 # own models with the macros' pins and plain writes
 [[macro]]
 name = "fakeram_256x64"
