@@ -158,6 +158,28 @@ foreach entry $macro_gates {
 }
 detailed_placement
 
+# middle of the early and late arrival of the clock's rising edge at a pin, at the slow corner
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of clk_core at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc driver_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 # scan chains by clock leaf
 # The chains were stitched by location before the tree existed, so neighbours on a chain often sit
 # on different leaves, and each such hop needs hold cells on its scan input. They are stitched
@@ -233,6 +255,66 @@ proc leaf_order {entries direction} {
 }
 
 set flops [lsort -integer -index 0 $flops]
+
+# A chain's first and last flops are port registers of the scan ports, and sign-off holds every
+# port register's clock to the registers' mean arrival. Each chain therefore starts at the leaf
+# group, in its own cyclic order, that puts both of its ends nearest that mean.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+# The flops of the APB domain carry no clk_core arrival in function mode, and a chain must neither
+# start nor end on one, since the scan ports are timed against clk_core and the crossing's bound
+# would then hold a scan path.
+set leaf_arrival [dict create]
+set arrival_sum 0.0
+set arrival_count 0
+foreach entry $flops {
+    lassign $entry x y leaf inst
+    if {![dict exists $leaf_arrival $leaf]} {
+        if {[catch {clock_arrival [get_pins [$inst getName]/CLK]} arrival]} {
+            set arrival ""
+        }
+        dict set leaf_arrival $leaf $arrival
+    }
+    set arrival [dict get $leaf_arrival $leaf]
+    if {$arrival ne ""} {
+        set arrival_sum [expr {$arrival_sum + $arrival}]
+        incr arrival_count
+    }
+}
+set mean_arrival [expr {$arrival_sum / $arrival_count}]
+foreach leaf [dict keys $leaf_arrival] {
+    if {[dict get $leaf_arrival $leaf] eq ""} {
+        dict set leaf_arrival $leaf 1e9
+    }
+}
+puts [format "mean clk_core arrival of the scan flops %.1f ps" $mean_arrival]
+
+proc leaf_of {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+proc rotate_to_mean {order} {
+    global leaf_arrival mean_arrival
+    set starts {0}
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        if {[leaf_of [lindex $order $index]] ne [leaf_of [lindex $order [expr {$index - 1}]]]} {
+            lappend starts $index
+        }
+    }
+    set best 0
+    set best_cost ""
+    foreach start $starts {
+        set first [dict get $leaf_arrival [leaf_of [lindex $order $start]]]
+        set last [dict get $leaf_arrival [leaf_of [lindex $order [expr {($start - 1) % [llength $order]}]]]]
+        set cost [expr {max(abs($first - $mean_arrival), abs($last - $mean_arrival))}]
+        if {$best_cost eq "" || $cost < $best_cost - 1e-6} {
+            set best $start
+            set best_cost $cost
+        }
+    }
+    concat [lrange $order $best end] [lrange $order 0 [expr {$best - 1}]]
+}
+
 set hops 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set first [expr {$chain * $count / $scan_chain_count}]
@@ -241,6 +323,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set half [expr {[llength $strip] / 2}]
     set order [concat [leaf_order [lrange $strip 0 [expr {$half - 1}]] -increasing] \
         [leaf_order [lrange $strip $half end] -decreasing]]
+    set order [rotate_to_mean $order]
 
     # no chain may end on a synchronizer's first stage, whose output would reach scan_out
     set end [expr {[llength $order] - 1}]
@@ -272,7 +355,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set input [lindex $scan_out_inputs $chain]
     $input disconnect
     $input connect $previous
-    puts "chain $chain: [llength $order] flops, ending at [[lindex $order end] getName]"
+    puts [format "chain %d: %d flops, from %s (%.1f ps) to %s (%.1f ps)" $chain [llength $order] \
+        [[lindex $order 0] getName] [dict get $leaf_arrival [leaf_of [lindex $order 0]]] \
+        [[lindex $order end] getName] [dict get $leaf_arrival [leaf_of [lindex $order end]]]]
 }
 puts "scan chains stitched again by leaf: [expr {$hops - $scan_chain_count}] hops between leaves"
 
@@ -294,28 +379,6 @@ puts "buffers left without a load: $removed removed"
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
-
-# middle of the early and late arrival of the clock's rising edge at a pin, at the slow corner
-proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no arrival of clk_core at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc driver_output {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "net [$net getName] has no driver"
-}
-
-proc sta_pin {iterm} {
-    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
 
 # A gate is slower than the buffer that it replaces, so a macro pin can trail its registers' leaf
 # by most of a tree level. Such a gate moves up to the net that feeds its own, where the macro pin
