@@ -266,6 +266,71 @@ Each of these checks was seen to fail on at least one planted fault of ``tests/f
    * - ``eco1_clear_not_held``
      - the write of 3 with the core clock held
 
+Release 1.4 runs
+----------------
+
+Release 1.4's testbench is release 1.2's with the patch in ``eco2/``, and its case files come
+from the patched model. Four runs of its own check the mends. Sign-off accepts twelve bench runs,
+and release 1.2 has twelve, so these four stand as an extra bench of the release 1.4
+configuration. The planted faults of release 1.4 run them on a clean copy too, so a release still
+requires them to pass. Each case file holds its tiles once, and the bench sends the stream again
+after each core reset or case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - fails on release 1.2 at
+   * - ``control_reset``
+     - four cases. ``CONTROL`` = 1 in force, the core reset (idle core, then in a tile's forward
+       pass), ``CONTROL`` = 0 written during the reset and read back, the header of a tile of
+       one Gaussian offered from then on: it must be refused for 2,000 cycles after the core
+       leaves reset, and taken within twelve ``clk_apb`` cycles of a later write of 1. Then a
+       reset of four edges with ``CONTROL`` = 1 kept, after which the waiting header must be
+       taken within twelve ``clk_apb`` cycles of the domain leaving reset. Last, both domains
+       reset and only the core held while ``CONTROL`` is written 1 and then 0
+     - the header taken two core cycles after the core leaves reset, in the first two cases
+   * - ``control_boundary``
+     - tile A (N = 2) stops after its first record beat for 2,500 cycles, ``CONTROL`` is written
+       (a) 1 and then 0 or (b) 0 alone in that gap, A's other beats follow every cycle and tile
+       B's header is offered 0 to 3 cycles after A's last target beat. B must be refused at
+       every offset, then taken within twelve ``clk_apb`` cycles of a write of 1
+     - B taken in six of the eight cases: (a) at every offset, (b) at offsets 0 and 1
+   * - ``status_reset``
+     - with ``TILES`` = 2 and ``ERROR.count_over`` = 1, 42 reads of ``ERROR`` or ``TILES`` whose
+       request is raised at ``clk_apb`` edge k while the core reset pin falls 4 to 34 core
+       cycles after it and stays low for 4 to 48 edges (36 reads), plus six with the core
+       entering reset one edge either side of the first core edge after k. Each read must
+       return 1 or 2 without ``apb_pslverr``, or complete with ``apb_pslverr``
+     - 24 of the 36 reads return 0 without ``apb_pslverr``
+   * - ``remain``
+     - one tile of 256 Gaussians with p = r = 1/2000, q = 0, the mean at the tile centre and
+       opacity 0.00415, so that every pixel blends 256 layers just above ``ALPHA_MIN``; records
+       checked bit for bit against the patched model, whose own test holds the tile to the
+       accuracy bound (0.070 of the tolerance, against 2.79 with 1 - alpha in TF32)
+     - records that differ from the patched model's, as in every other run
+
+The six reads beyond the grid of 36 were added because the grid let the planted fault
+``eco2_snapshot_in_reset`` through. Each run was seen to fail on at least one planted fault
+(``make eco2-fault FAULT=tests/faults/NAME.patch RUNS=...``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - ``eco2_header_while_owed`` (the loader ignores the owed copy)
+     - ``control_reset``, ``control_boundary``
+   * - ``eco2_owed_ends_at_acknowledge`` (a write behind a transfer in flight is not owed)
+     - ``control_reset``, ``control_boundary``
+   * - ``eco2_status_acknowledge_reset`` (the core reset clears the acknowledge again)
+     - ``status_reset``
+   * - ``eco2_snapshot_in_reset`` (``snapshot`` reloads during the core reset)
+     - ``status_reset``
+   * - ``eco2_remain_rounded`` (1 - alpha rounded to TF32)
+     - ``remain``
+
 Mutant survivors
 ----------------
 
