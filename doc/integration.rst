@@ -431,6 +431,7 @@ Spare cells
 -----------
 
 From release 1.3 both floorplans carry spare groups for fixes that change only metal and vias.
+In release 1.4 they are placed into the routed layout that the same build makes.
 A full cluster holds 2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
 ``XOR2x1``, ``XNOR2x1``, 2 ``BUFx4``, 2 ``SDFHx1``, a ``TIELOx1`` and a ``TIEHIx1``, and a small
 group an ``INVx1``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx4`` and a ``TIELOx1``. Instances are
@@ -440,7 +441,7 @@ clock, D, SI and SE included, is on that net, every output is open, and the spar
 are marked don't-touch. The spare flops are on no scan chain and no clock leaf.
 
 Reach is given per cell type as the largest Manhattan distance from a start cell's centre to the
-centre of the nearest unused spare of that type (``make spares-check``, run spares-layout-1):
+centre of the nearest unused spare of that type (``make eco2-spares-check``, run eco2-layout-5):
 
 .. list-table::
    :header-rows: 1
@@ -451,32 +452,32 @@ centre of the nearest unused spare of that type (``make spares-check``, run spar
      - north
    * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
      - 20 um
+     - 19.9 um
      - 19.7 um
-     - 19.8 um
    * - ``BUFx4``
      - 20 um
      - 19.8 um
-     - 19.8 um
+     - 19.9 um
    * - ``TIELOx1``
      - 20 um
      - 19.9 um
-     - 19.8 um
+     - 19.9 um
    * - ``AOI22x1``, ``OAI22x1``
      - 40 um
-     - 39.7 um
-     - 38.2 um
+     - 39.4 um
+     - 37.5 um
    * - ``XOR2x1``, ``XNOR2x1``
      - 40 um
-     - 39.1 um
-     - 38.7 um
+     - 39.2 um
+     - 37.0 um
    * - ``SDFHx1``
      - 40 um
-     - 39.4 um
-     - 38.9 um
+     - 38.3 um
+     - 36.2 um
    * - ``TIEHIx1``
      - 40 um
-     - 38.8 um
-     - 38.2 um
+     - 39.1 um
+     - 37.9 um
 
 A spare counts as unused only while its inputs are all on its group's tie net and its outputs
 are open. A release that uses spares reports the reach again from its own spare map, and does
@@ -497,11 +498,11 @@ A metal-only change uses the spares as the trial of release 1.3 did (``make spar
 The trial hung a NAND2 on a live net and a spare flop on a clock leaf on each floorplan, and
 rerouted three nets each (``runs/spares.rst``).
 
-The hand-off views of release 1.3 are rebuilt from the spare layouts (``make spares-handoff
-VARIANT=base``, written to ``build/spares/handoff/VARIANT``) and read back with the checks above.
-In run spares-layout-1 every session compared 1,294 functional and 1,296 shift-mode port slacks
-with a largest difference of 0.000 ps on both floorplans, and the fast timing view's highest
-ratio to the slow one is 0.648 on base and 0.655 on north. The spares add no port, and the pin
+The hand-off views of release 1.4 are written from the spare layouts (``make eco2-spares-handoff
+VARIANT=base``, written to ``build/eco2/spares/handoff/VARIANT``) and read back with the checks
+above. In run eco2-layout-5 every session compared 1,294 functional and 1,296 shift-mode port
+slacks with a largest difference of 0.000 ps on both floorplans, and the fast timing view's highest
+ratio to the slow one is 0.661 on base and 0.683 on north. The spares add no port, and the pin
 comparison regenerated from the spare layouts shows the 601 west, east and south pins in place
 and the 81 north pins in order.
 
