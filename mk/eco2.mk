@@ -6,7 +6,9 @@ ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
 
 .PHONY: eco2-src
 
-$(ECO2_SRC)/patch.sum: $(ECO_SRC)/files.f $(ECO2_PATCHES) FORCE
+# the release 1.2 copy's own sum stands for the content of the frozen sources and eco/, so that a
+# change to either makes this copy again
+$(ECO2_SRC)/patch.sum: $(ECO_SRC)/files.f $(ECO_SRC)/patch.sum $(ECO2_PATCHES) FORCE
 	$(call content_hash,eco2)
 
 $(ECO2_SRC)/files.f: $(ECO2_SRC)/patch.sum
