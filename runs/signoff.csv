@@ -47,6 +47,38 @@ bru-eco1-north,synth_cells,76124
 bru-eco1-north,throughput_efficiency,0.999781
 bru-eco1-north,timed_endpoints,88132
 bru-eco1-north,wire_length_um,1.07754e+06
+bru-eco2-base,bench_cycles,538486
+bru-eco2-base,bench_ideal_cycles,538368
+bru-eco2-base,cell_area_um2,14944.1
+bru-eco2-base,core_area_um2,93665.2
+bru-eco2-base,die_area_um2,95339.4
+bru-eco2-base,excepted_endpoints,188
+bru-eco2-base,exceptions,12
+bru-eco2-base,hold_slack_ns,0.010138
+bru-eco2-base,max_delays_ns,10.9
+bru-eco2-base,period_ns,0.9
+bru-eco2-base,power_mw,194.941
+bru-eco2-base,setup_slack_ns,0.013899
+bru-eco2-base,synth_cells,76678
+bru-eco2-base,throughput_efficiency,0.999781
+bru-eco2-base,timed_endpoints,88374
+bru-eco2-base,wire_length_um,1.12151e+06
+bru-eco2-north,bench_cycles,538486
+bru-eco2-north,bench_ideal_cycles,538368
+bru-eco2-north,cell_area_um2,14891.6
+bru-eco2-north,core_area_um2,85184.4
+bru-eco2-north,die_area_um2,86793
+bru-eco2-north,excepted_endpoints,200
+bru-eco2-north,exceptions,12
+bru-eco2-north,hold_slack_ns,0.011383
+bru-eco2-north,max_delays_ns,10.9
+bru-eco2-north,period_ns,0.9
+bru-eco2-north,power_mw,194.907
+bru-eco2-north,setup_slack_ns,0.005283
+bru-eco2-north,synth_cells,76678
+bru-eco2-north,throughput_efficiency,0.999781
+bru-eco2-north,timed_endpoints,88374
+bru-eco2-north,wire_length_um,1.09007e+06
 bru-north,bench_cycles,538486
 bru-north,bench_ideal_cycles,538368
 bru-north,cell_area_um2,14430.1
