@@ -7,7 +7,7 @@ ECO_COPIED  := rtl tb model tests models
 
 .PHONY: eco-src
 
-$(ECO_SRC)/patch.sum: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null) FORCE
+$(ECO_SRC)/patch.sum: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f 2>/dev/null)) FORCE
 	$(call content_hash,eco)
 
 # files.f in the copy names its sources from the repository root
