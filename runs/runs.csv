@@ -72,3 +72,14 @@ spares-drc-3,north,layout of spares-layout-1,GDS,,,,,0 judged on seeds 43 47 53,
 release-10,base,release 1.3 candidate b895b25 rebuilt from a clean clone; spare layout equal to spares-layout-1,GDS,+5.9 (func SS),0,+11.0 (FF),none (162 tie nets only),0 (sign-off deck; router 0),55049,58.8,"whole sign-off at the release bars (second base run in the same clone; the first lost its faults to a full disk): FAIL on goals alone (nets_rerouted 162, the new tie nets; pending tool row); 30 passed; own layout checks PASS",signoff_release_10.rst
 release-10,north,release 1.3 candidate b895b25 rebuilt from a clean clone; spare layout equal to spares-layout-1,GDS,+12.4 (func SS),0,+9.2 (FF),none (148 tie nets only),0 (sign-off deck; router 0),54903,64.5,"whole sign-off at the release bars: FAIL on goals alone (nets_rerouted 148, the new tie nets; pending tool row); 30 passed; own layout checks PASS",signoff_release_10.rst
 spares-tool-retry-2,base,layout of spares-layout-1,GDS,,,,,,55049,58.8,sign-off --only frozen under 1.6d at c577aba: 7 of 7 items passed; nets_rerouted again 162 (the tie nets; pending tool row stays),spares.rst
+eco2-layout-1,base,patched RTL of release 1.4 (first RTL patch),GDS,+7.1,0,+11.4,,0,55194,59,layout tool after extraction,eco2.rst
+eco2-layout-1,north,patched RTL of release 1.4 (first RTL patch),GDS,+0.5,0,+12.4,,0,55034,65,layout tool after extraction,eco2.rst
+eco2-layout-2,base,owed logic in if/else form; spare planner margin 30 nm,GDS,+2.1,0,+11.0,,0,55102,59,"layout tool after extraction; sign-off logic, timing and layout groups (eco2-lt-1): equiv and rtl FAIL on u_read_ckpt.data[7]",eco2.rst
+eco2-layout-2,north,owed logic in if/else form; spare planner margin 30 nm,GDS,+1.2,0,+11.7,,0,55055,65,"layout tool after extraction; eco2-lt-1: equiv and rtl FAIL on u_read_ckpt.data[18], clocks FAIL (port skew 56.7 ps)",eco2.rst
+eco2-layout-3,base,restitch keeps functional loads on the last flop's buffers,GDS,+1.0,0,+11.2,,0,,59,"layout tool; eco2-record-1 stopped: 18 checks passed",eco2.rst
+eco2-layout-3,north,restitch keeps functional loads on the last flop's buffers,GDS,+1.1,0,+12.1,,0,,65,"layout tool; eco2-record-1 stopped: 25 of 26 passed, clocks FAIL (port skew 54.3 ps)",eco2.rst
+eco2-layout-4,base,chain ends at leaves nearest the mean arrival,final,-154.2,-154.2,+10.8,,0,,59,"layout tool: scan_in[0] to an APB register against the 900 ps crossing bound; stopped",eco2.rst
+eco2-layout-5,base,no chain end on an APB register (a8de8d9),GDS,+8.2,0,+10.8,2 tracks on 2 edges,0,55307,59.0,layout tool after extraction (spare layout: utilization by own check),eco2.rst
+eco2-layout-5,north,no chain end on an APB register (a8de8d9),GDS,+1.2,0,+11.6,1 track on 1 edge,0,55233,64.8,layout tool after extraction (spare layout: utilization by own check),eco2.rst
+eco2-record-2,base,layout of eco2-layout-5,GDS,+13.9 (func SS),0,+10.1,,0 (sign-off deck; router 0),55307,59.0,"whole sign-off with --record: 28 passed; faults FAIL (5 ECO 2 faults undone by the copy being made again; mended 65bf574)",eco2.rst
+eco2-record-2,north,layout of eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-off deck; router 0),55233,64.8,"whole sign-off with --record: 28 passed; faults FAIL (4 frozen-RTL faults not reaching the copy; mended 14499a3)",eco2.rst
