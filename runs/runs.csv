@@ -84,4 +84,4 @@ eco2-layout-5,north,no chain end on an APB register (a8de8d9),GDS,+1.2,0,+11.6,1
 eco2-record-2,base,layout of eco2-layout-5,GDS,+13.9 (func SS),0,+10.1,,0 (sign-off deck; router 0),55307,59.0,"whole sign-off with --record: 28 passed; faults FAIL (5 ECO 2 faults undone by the copy being made again; mended 65bf574)",eco2.rst
 eco2-record-2,north,layout of eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-off deck; router 0),55233,64.8,"whole sign-off with --record: 28 passed; faults FAIL (4 frozen-RTL faults not reaching the copy; mended 14499a3)",eco2.rst
 release-11,north,release 1.4 candidate 65bf574 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-off deck; router 0),55233,64.8,"whole sign-off at the release bars: SIGNOFF PASS, 30 passed, faults 26 of 26; own layout checks PASS",signoff_release_11.rst
-release-11,base,release 1.4 candidate 65bf574 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,,,,,,55307,59.0,"first sign-off killed for memory (CI beside it); second sign-off alone in the same clone not finished when recorded; own layout checks PASS",signoff_release_11.rst
+release-11,base,release 1.4 candidate 65bf574 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+13.9 (func SS),0,+10.1,,0 (sign-off deck; router 0),55307,59.0,"whole sign-off at the release bars (second base run in the same clone; the first was killed for memory): SIGNOFF PASS, 30 passed, faults 26 of 26; own layout checks PASS",signoff_release_11.rst

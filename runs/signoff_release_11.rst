@@ -24,7 +24,7 @@ no CPU used. A line was written into that pipe by hand, the build went on, the r
 
 Base: the first sign-off was killed by the kernel for want of memory at 13:28, after its gatesim check,
 while the CI run held memory beside both sign-offs. A second base sign-off was started alone in the same clone on the same build at 13:29
-(``make signoff-run-base RELEASE=1``); its outcome is below.
+(``make signoff-run-base RELEASE=1``): **SIGNOFF PASS**, 30 checks passed, ``lock`` included.
 
 The last lines of the north sign-off log::
 
@@ -33,8 +33,12 @@ The last lines of the north sign-off log::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS bru-eco2-north: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The second base sign-off had passed 22 checks, among them mutants, gatesim, equiv, rtl, lvs,
-drc, power and slack, when this record was written; it had not finished.
+of the second base sign-off::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       26 of 26 items passed, 136 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS bru-eco2-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 .. list-table:: Figures of release-11 (from each floorplan's report)
    :header-rows: 1
@@ -43,22 +47,22 @@ drc, power and slack, when this record was written; it had not finished.
      - base
      - north
    * - setup slack, worst of modes and corners
-     - not finished
+     - +13.899 ps
      - +5.283 ps
    * - hold slack
-     - not finished
+     - +10.138 ps
      - +11.383 ps
    * - power (goal at most 220 mW)
-     - not finished
+     - 194.94 mW
      - 194.91 mW
    * - IR drop, worst rail
-     - not finished
+     - 1.38%
      - 1.40%
    * - mutants, default seed, design's own bench (all, control)
-     - not finished
+     - 86.7%, 85%
      - 86.7%, 85%
    * - DRC windows drawn, all clean
-     - not finished
+     - 202 of 1008
      - 180 of 900
 
 The project's own layout checks (``make eco2-check-layout``), the make target's last step, which
