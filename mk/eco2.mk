@@ -78,6 +78,23 @@ eco2-fault: $(ECO2_SRC)/files.f
 	  if test -s $$log && ! { $(call bench_verdict,$$log); }; then caught="$$caught $$run"; fi; done; \
 	if test -n "$$caught"; then echo "$(FAULT) caught by$$caught"; else echo "$(FAULT) not caught by $(RUNS)"; exit 1; fi
 
+# Measurement of the west handshake figures of the interface page, with no verdict of its own:
+# tests/probes/west_bounds.patch, applied to a copy of the bench, adds the control_boundary cases
+# whose last write is 1 and counts the edges from a header's offer to its acceptance. Every run at
+# LANES 1 and 4 prints its figures as FIGURE lines.
+ECO2_PROBE_BUILD := $(ECO2_BUILD)/west-probe
+ECO2_PROBE_LANES := 1 4
+
+.PHONY: eco2-west-probe
+eco2-west-probe: $(ECO2_SRC)/files.f tests/probes/west_bounds.patch
+	rm -rf $(ECO2_PROBE_BUILD) && mkdir -p $(ECO2_PROBE_BUILD)/tb
+	cp $(ECO2_SRC)/tb/bru_tb.sv $(ECO2_PROBE_BUILD)/tb/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO2_PROBE_BUILD) < tests/probes/west_bounds.patch
+	for lanes in $(ECO2_PROBE_LANES); do \
+	  $(ECO_BENCH_MAKE) bench BENCH_BUILD=$(ECO2_PROBE_BUILD)/lanes$$lanes BENCH_FLAGS="$(BENCH_FLAGS) -GLANES=$$lanes" \
+	    $(subst $(ECO2_SRC)/tb,$(ECO2_PROBE_BUILD)/tb,$(ECO2_BENCH_VARS)) || exit 1; \
+	done
+
 # four-state reset simulation of the twice-patched RTL
 .PHONY: eco2-xcheck
 eco2-xcheck: $(ECO2_SRC)/files.f
