@@ -223,8 +223,9 @@ Beats are taken as follows.
   value of the last ``CONTROL`` write (section Registers) and a tile buffer is free. Two tile buffers exist,
   so a tile can load while the previous one is processed. Tiles with N of 1 to 256 are loaded
   into buffers 0 and 1 in turn, starting with buffer 0 after a core reset.
-* ``west_ready`` is low while a header waits. A header that waits only for a buffer is accepted
-  at the second ``clk_core`` edge after the buffer is freed.
+* ``west_ready`` is low while a header waits. A header that is offered while it can be accepted
+  is accepted at the first or the second ``clk_core`` edge of the offer. A header that waits only
+  for a buffer is accepted at the second ``clk_core`` edge after the buffer is freed.
 * The beat after a header is refused for one cycle while the header is decoded. The tile's
   later record and target beats are accepted every cycle.
 * ``west_valid`` may fall, and ``west_data`` change, before a beat is accepted.
@@ -414,13 +415,29 @@ no effect. Write-data bits outside a register's fields are ignored. A read of ``
 returns the value last written.
 
 A write of ``CONTROL`` is held in the APB domain and copied to the core's own register, so a
-tile always finishes with the configuration it started with. The core takes a ``CONTROL`` write
-while its loader is between tiles, at most eight ``clk_apb`` cycles after the write completes if
-the loader is between tiles then. A header offered later is judged by the written value. From
-the fourth ``clk_core`` edge after the edge that samples the write's setup phase, the loader
-accepts no header until the core holds the written value. If ``CONTROL.enable`` is then 1 and a
-tile buffer is free, a waiting header is accepted at most twelve ``clk_apb`` cycles after the
-write completes.
+tile always finishes with the configuration it started with. The core takes the copy only while
+its loader waits for a header: from a core reset, and from the second ``clk_core`` edge after the
+edge that accepts a tile's last target beat or a beat that the loader drops (the third after a
+header with N above 256), up to the edge that accepts the next beat. A header offered after the
+core takes the write is judged by the written value. From the fourth ``clk_core`` edge after the
+edge that samples the write's setup phase, the loader accepts no header until the core holds the
+written value. The core takes the last write, and a waiting header is accepted if
+``CONTROL.enable`` is then 1 and a tile buffer is free, within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the last write completes
+     - write taken within
+     - waiting header accepted within
+   * - while the loader waits for a header, at least three ``clk_core`` edges after the edge
+       that accepts the last beat since a core reset, if there is one
+     - eight ``clk_apb`` cycles of the completion
+     - twelve ``clk_apb`` cycles of the completion
+   * - while a tile loads, or less than three ``clk_core`` edges after the edge that accepts
+       the tile's last target beat or a dropped beat
+     - ten ``clk_apb`` cycles of the edge that accepts that last target beat or dropped beat
+     - thirteen ``clk_apb`` cycles of that edge
 
 .. list-table:: STATUS fields
    :header-rows: 1

@@ -631,7 +631,20 @@ the core before W + 7, and ``config_owed`` falls at W + 9. Each of the three syn
 crossings into the APB domain can resolve one edge late, and the loader sees the level fall
 about three ``clk_core`` cycles later. The write completes at W + 1, so the core takes it at most
 eight ``clk_apb`` cycles and a waiting header is accepted at most twelve ``clk_apb`` cycles after
-the write completes. ``CONTROL`` is written between batches, so this costs no throughput.
+the write completes.
+
+A write that completes while a tile loads waits for the loader. Let T be the ``clk_core`` edge that
+accepts the tile's last target beat, or a beat that the loader drops, and t the edge at which the
+core can next take a copy: the second edge after T, or the third after a header with N above 256,
+so t is at most 2.7 ns after T. In the worst case a transfer of an older value is waiting and the
+write is not yet sent. The core takes that transfer at t, and the chain above runs from the last
+``clk_apb`` edge at or before t in place of W: with each crossing late, the write is taken less
+than 90 ns after t, ``config_owed`` falls at most 120 ns after t, and a waiting header is accepted
+at most four ``clk_core`` edges (3.6 ns) after that. Counted from T, the core takes the write
+within 92.7 ns, ten ``clk_apb`` cycles, and a waiting header is accepted within 126.3 ns, thirteen
+``clk_apb`` cycles. A write that completes less than three edges after T may complete before the
+core takes the waiting transfer, which the chain from W assumes, and the chain from t bounds it
+too. ``CONTROL`` is written between batches, so this costs no throughput.
 
 In the status crossing the core sets the acknowledge only when it serves a request, which it
 does only out of reset, and clears it only when the request falls. The core reset does not clear
