@@ -331,6 +331,19 @@ The six reads beyond the grid of 36 were added because the grid let the planted 
    * - ``eco2_remain_rounded`` (1 - alpha rounded to TF32)
      - ``remain``
 
+West handshake measurement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-west-probe`` measures two figures of the interface page that no run asserts. It
+applies ``tests/probes/west_bounds.patch`` to a copy of the release 1.4 bench and runs every run
+at ``LANES`` 1 and 4. The patch adds four ``control_boundary`` cases whose last write in the load
+gap is 1 (0 and then 1, or 1 alone, at offsets 0 to 3), and prints the ``clk_apb`` cycles from the
+edge that accepts tile A's last target beat to the edge that accepts tile B's header. It also
+counts, in every run, the header offers during which the header can be accepted at every edge
+(``CONTROL.enable`` 1 in the core, no copy owed, the next buffer free), by the edge of the offer
+that accepts the header. The figures are FIGURE lines; the probe has no verdict of its own, and a
+run's verdict stays the bench's.
+
 Mutant survivors
 ----------------
 
