@@ -56,6 +56,10 @@ Runs
    * - spares-tool-retry-2
      - c577aba
      - the same, once more
+   * - spares-tool-retry-3
+     - 6d4a779, in a clean clone, its base spare layout rebuilt from the committed files by
+       ``make VARIANT=base spares`` (13 min 25 s, 8 threads)
+     - ``signoff run signoff/bru_spares.toml -D variant=base --only frozen -j 8`` on that layout
    * - spares-drc-3
      - b895b25 to ab59437, the layouts of spares-layout-1
      - ``--only drc`` with seeds 79, 83 and 89 on base and 43, 47 and 53 on north
@@ -248,6 +252,10 @@ spares-layout-1 base layout again with ``--only frozen`` under sign-off 1.6d: th
 items passed and ``nets_rerouted`` was again 162 (232 s). Run spares-tool-retry-2, at commit
 c577aba under the same version 1.6d (installed before the first retry; no later version is on
 the machine), read the same layout once more: 7 of 7 frozen items, ``nets_rerouted`` 162 (271 s).
+Run spares-tool-retry-3, still under 1.6d, read the base spare layout that a clean clone of commit
+6d4a779 rebuilt from its committed files (the ECO 1 layout matched the spare start checksums):
+7 of 7 frozen items, ``cells_added`` 1,290, ``cells_moved`` 0, ``nets_rerouted`` again 162
+(229 s). The row stays pending.
 
 Timing against release 1.2
 --------------------------
