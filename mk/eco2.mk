@@ -81,18 +81,25 @@ eco2-fault: $(ECO2_SRC)/files.f
 # Measurement of the west handshake figures of the interface page, with no verdict of its own:
 # tests/probes/west_bounds.patch, applied to a copy of the bench, adds the control_boundary cases
 # whose last write is 1 and counts the edges from a header's offer to its acceptance. Every run at
-# LANES 1 and 4 prints its figures as FIGURE lines.
-ECO2_PROBE_BUILD := $(ECO2_BUILD)/west-probe
+# LANES 1 and 4 prints its figures as FIGURE lines. PROBE_FAULT=PATCH measures a copy of the RTL
+# with a planted fault of tests/faults applied, in a folder of its own.
+PROBE_FAULT      ?=
+ECO2_PROBE_BUILD := $(ECO2_BUILD)/west-probe$(if $(PROBE_FAULT),-$(basename $(notdir $(PROBE_FAULT))))
 ECO2_PROBE_LANES := 1 4
+ECO2_PROBE_LIST  := $(if $(PROBE_FAULT),$(ECO2_PROBE_BUILD)/src/files.f,$(ECO2_SRC)/files.f)
 
 .PHONY: eco2-west-probe
-eco2-west-probe: $(ECO2_SRC)/files.f tests/probes/west_bounds.patch
+eco2-west-probe: $(ECO2_SRC)/files.f tests/probes/west_bounds.patch $(PROBE_FAULT)
 	rm -rf $(ECO2_PROBE_BUILD) && mkdir -p $(ECO2_PROBE_BUILD)/tb
 	cp $(ECO2_SRC)/tb/bru_tb.sv $(ECO2_PROBE_BUILD)/tb/
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO2_PROBE_BUILD) < tests/probes/west_bounds.patch
+	$(if $(PROBE_FAULT),cp -r $(ECO2_SRC) $(ECO2_PROBE_BUILD)/src \
+	  && patch -p1 -s --no-backup-if-mismatch -d $(ECO2_PROBE_BUILD)/src < $(PROBE_FAULT) \
+	  && sed -e 's@^$(ECO2_SRC)/@$(ECO2_PROBE_BUILD)/src/@' $(ECO2_SRC)/files.f > $(ECO2_PROBE_LIST))
 	for lanes in $(ECO2_PROBE_LANES); do \
 	  $(ECO_BENCH_MAKE) bench BENCH_BUILD=$(ECO2_PROBE_BUILD)/lanes$$lanes BENCH_FLAGS="$(BENCH_FLAGS) -GLANES=$$lanes" \
-	    $(subst $(ECO2_SRC)/tb,$(ECO2_PROBE_BUILD)/tb,$(ECO2_BENCH_VARS)) || exit 1; \
+	    $(subst $(ECO2_SRC)/files.f,$(ECO2_PROBE_LIST),$(subst $(ECO2_SRC)/tb,$(ECO2_PROBE_BUILD)/tb,$(ECO2_BENCH_VARS))) \
+	    || exit 1; \
 	done
 
 # four-state reset simulation of the twice-patched RTL
