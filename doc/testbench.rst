@@ -342,7 +342,8 @@ edge that accepts tile A's last target beat to the edge that accepts tile B's he
 counts, in every run, the header offers during which the header can be accepted at every edge
 (``CONTROL.enable`` 1 in the core, no copy owed, the next buffer free), by the edge of the offer
 that accepts the header. The figures are FIGURE lines; the probe has no verdict of its own, and a
-run's verdict stays the bench's.
+run's verdict stays the bench's. With ``PROBE_FAULT=tests/faults/NAME.patch`` it measures a copy
+of the RTL with that planted fault applied, in a build folder of its own.
 
 Mutant survivors
 ----------------
@@ -402,9 +403,13 @@ survivor, the effect at the ports was traced through the RTL.
        The idle probes can't see it either, because the lane's clock gate stops the bank's
        clock while the block is idle, so the held enable makes no access then.
    * - the test enable of the loader's clock gate held at 1 (``bru_top``)
-     - no input can show it at the ports, because the loader's registers hold their values
-       while their enables are low and only power shows the extra edges. The idle test catches
-       it (planted fault ``loader_gate_open_while_idle``).
+     - no check at the ports can tell it from the design. The loader's registered ready is
+       then loaded at every edge while the loader waits, not only at the edges that the gate
+       passes, so a header that the design accepts at the second edge of its offer is
+       accepted at the first, and the interface page allows either (section Tile stream). The
+       loader's other registers hold their values or stay at 0 while their enables are low, and
+       its input register is read only with an enable. Power shows the extra edges. The idle
+       test catches it (planted fault ``loader_gate_open_while_idle``).
    * - the CONTROL write taken in every state of the APB access, not only in the idle state
        (``bru_regs``)
      - no input that keeps to the APB protocol can show it. The extra write happens in the

@@ -65,6 +65,36 @@ Releases, release 1.4) gives with no late resolution (1.8 ns to the first take, 
 crossing. The cases whose last write is 0 stay as in ``control_boundary``: B
 refused at every offset for 2,000 cycles, then taken after a write of 1.
 
+Loader clock gate held open
+---------------------------
+
+Run west-probe-2 ran ``make eco2-west-probe PROBE_FAULT=tests/faults/idle_gate_open.patch``: the
+same measurement on a copy of the release 1.4 RTL whose loader clock gate is held open by its
+test pin, the change of mutant survivor 24 of the default draw. Every run at ``LANES`` 1 and 4
+ended in BENCH PASS, as in west-probe-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - accepted at the first edge of the offer
+     - at the second
+     - later
+   * - 1
+     - 135
+     - 0
+     - 0
+   * - 4
+     - 136
+     - 0
+     - 0
+
+With the gate open, the loader's registered ready is loaded at every edge, so no header that can
+be accepted waits for a second edge; the write-in-load-gap figures equal west-probe-1's to the
+edge. The mutant is thus visible at the port only as acceptances one edge earlier, which the
+interface page's bound allows; the testbench reference gives the argument, and the idle test
+catches the open gate.
+
 Not run: a late synchronizer resolution, which the two-state simulation cannot show; four-state
 simulation of the probe; the ten-cycle bound on the take of the write itself, which the probe does
 not observe (it sees the port only through the header's acceptance).
