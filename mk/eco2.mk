@@ -102,6 +102,31 @@ eco2-west-probe: $(ECO2_SRC)/files.f tests/probes/west_bounds.patch $(PROBE_FAUL
 	    || exit 1; \
 	done
 
+# Extra cases of tests/extra_eco2, aimed at the same mutants as those of tests/extra and written by
+# the same generator from release 1.4's patched model; played by release 1.4's testbench in the
+# bench mode whose name the files carry
+ECO2_EXTRA_DIR  := tests/extra_eco2
+ECO2_EXTRA_RUNS := residual_round product_tie tile_bits
+eco2_extra_mode  = $(basename $(notdir $(wildcard $(ECO2_EXTRA_DIR)/$(1)/*.tiles)))
+
+.PHONY: eco2-extra-cases eco2-extra-cases-check eco2-extra-bench $(addprefix eco2-extra-bench-,$(ECO2_EXTRA_RUNS))
+
+eco2-extra-cases: $(ECO2_SRC)/files.f
+	OMP_NUM_THREADS=1 $(PYTHON) model/gen_extra_cases.py --model $(ECO2_SRC)/model --out $(ECO2_EXTRA_DIR)
+
+# fails when a committed file differs from what the generator writes
+eco2-extra-cases-check: $(ECO2_SRC)/files.f
+	OMP_NUM_THREADS=1 $(PYTHON) model/gen_extra_cases.py --model $(ECO2_SRC)/model --out $(ECO2_EXTRA_DIR) --check
+
+eco2-extra-bench: $(addprefix eco2-extra-bench-,$(ECO2_EXTRA_RUNS))
+
+$(addprefix eco2-extra-bench-,$(ECO2_EXTRA_RUNS)): eco2-extra-bench-%: $(ECO2_SRC)/files.f
+	@$(ECO_BENCH_MAKE) bench-build BENCH_BUILD=$(ECO2_BUILD)/bench $(ECO2_BENCH_VARS)
+	@start=$$(date +%s%N); \
+	$(ECO2_BUILD)/bench/obj/$(BENCH_TOP) +test=$(call eco2_extra_mode,$*) +cases=$(ECO2_EXTRA_DIR)/$* +period_ns=$(BENCH_PERIOD) \
+	  > $(ECO2_BUILD)/bench/extra-$*.log 2>&1; \
+	$(call bench_report,$*,$(ECO2_BUILD)/bench/extra-$*.log)
+
 # four-state reset simulation of the twice-patched RTL
 .PHONY: eco2-xcheck
 eco2-xcheck: $(ECO2_SRC)/files.f
