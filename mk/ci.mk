@@ -7,7 +7,7 @@ LAYOUT_DEF    = $(FLOW_DIR)/final.def
 # release 1.1 sources keep their own model, unit and bench steps; release 1.4 is the copy with the
 # patches of eco/ and eco2/ applied, laid out anew on base through its final database.
 CI_TESTS     := model-test unit control-test lane-test reduce-test bench bench-idle bench-reset xcheck signoff-function \
-                eco2-model-test eco2-bench eco2-bench-idle eco2-bench-reset eco2-xcheck eco2-function
+                eco2-model-test eco2-extra-cases-check eco2-bench eco2-bench-idle eco2-bench-reset eco2-xcheck eco2-function
 CI_FLOW      := eco2-flow-final
 CI_AFTER     := eco2-flow-early eco2-flow-check-layout-results eco2-flow-check-floorplan eco2-flow-check-outline \
                 eco2-flow-check-slvt eco2-flow-scan-shift eco2-flow-equiv eco2-spares-layout-base eco2-spares-check-base \

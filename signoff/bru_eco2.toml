@@ -57,6 +57,13 @@ top = "bru_tb"
 files = ["build/eco2/src/tb/bru_tb.sv"]
 plusargs = { control_reset = "+test=control_reset", control_boundary = "+test=control_boundary", status_reset = "+test=status_reset", remain = "+test=remain" }
 
+# extra cases of release 1.4's function, aimed at mutants that the generated runs let through
+# (tests/extra_eco2/README.rst); played by the same testbench, they do not count at a release
+[[extra_bench]]
+top = "bru_tb"
+files = ["build/eco2/src/tb/bru_tb.sv"]
+plusargs = { residual_round = "+test=stress +cases=tests/extra_eco2/residual_round", product_tie = "+test=stress +cases=tests/extra_eco2/product_tie", tile_bits = "+test=backtoback +cases=tests/extra_eco2/tile_bits" }
+
 # own models with the macros' pins and plain writes
 [[macro]]
 name = "fakeram_256x64"
@@ -267,6 +274,12 @@ says = "FAIL  reach"
 needs = ["build/eco2/spares/base/final.def", "build/eco2/flow/base/final.def"]
 
 # the mends of functional ECO 2, each undone in a copy of the patched sources
+
+[[fault]]
+name = "eco2_extra_case_changed"
+patch = "tests/faults/eco2_extra_case_changed.patch"
+command = "make eco2-extra-cases-check"
+says = "extra cases differ from their generator"
 
 [[fault]]
 name = "eco2_header_while_owed"
