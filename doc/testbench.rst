@@ -27,7 +27,10 @@ patched model; the patched testbench plays them unchanged, in its ``stress`` and
 modes, with ``+cases=tests/extra/RUN``. ``make eco-extra-bench`` runs all three, and
 ``make eco-extra-cases-check`` holds the files to their generator. The sign-off configuration of
 release 1.3 lists them as an extra bench, which counts for coverage and mutants but not at a
-release, where the twelve runs alone bind.
+release, where the twelve runs alone bind. Release 1.4 plays the same three runs with cases that
+the same generator writes from its own model into ``tests/extra_eco2`` (``make
+eco2-extra-cases``, ``eco2-extra-cases-check``, ``eco2-extra-bench``), and its configuration
+lists them as a second extra bench.
 
 Checks
 ------
@@ -370,8 +373,9 @@ hangs behind a lane gate, which is closed then. The planted faults ``loader_gate
 bank 3 held open in the same way) each fail the idle test.
 
 Sign-off draws mutants from the RTL and runs every bench run on each, without the idle probes.
-The survivors below were left by the draws of the default seed and of seeds 5 and 9. For each
-survivor, the effect at the ports was traced through the RTL.
+The survivors below were left by the draws of the default seed and of seeds 5 and 9, and on
+release 1.4 by those of the default seed and seeds 5, 9, 17 and 23 (``runs/mutants.rst``). For
+each survivor, the effect at the ports was traced through the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +477,27 @@ survivor, the effect at the ports was traced through the RTL.
        multiples of it, so a difference in the accumulator is 0 or at least 2\ :sup:`-90` and
        never reaches the flush range below 2\ :sup:`-126`. Infinite and NaN operands take the
        branches ahead of the test.
+   * - the lane clock inverted at the clock pin of checkpoint bank 6's gate
+       (``bru_macro_clock_gate``, release 1.4, seed 5)
+     - no input can show it in a simulation without cell delays. The gate then passes a rising
+       edge at the falling edge of the lane clock, so the bank samples the enables, address
+       and data that its registers set half a cycle before, which are those it would sample at
+       the next rising edge, and writes the same words. A read puts its word on the bank's
+       output half a cycle early, and the output holds it until the bank's next access. The
+       bank holds the pixels of one sweep position in 16 (bank = position mod 16 at one lane),
+       so its next access comes 16 cycles later, and its bank register samples the same word
+       at every edge at which the read mux selects it. Only timing shows the half-cycle paths.
+   * - the acknowledge term of ``config_owed`` inverted (``bru_regs``, release 1.4, seed 23)
+     - no input can show it within the behaviour that the interface page allows. The level then
+       falls one ``clk_apb`` edge after a launch, while the request waits, and is high again for
+       one ``clk_apb`` cycle when the acknowledge returns. From about three core cycles after
+       the launch until the core takes the copy, the copy waiting in the core (the synchronized
+       request high, the acknowledge low) keeps the loader from a header whatever the level,
+       and the level keeps it before that, so no header starts under an older value. A waiting header
+       is accepted soon after the take, up to about three ``clk_apb`` cycles before the design
+       accepts it, and a header offered in the cycle of the second rise waits one ``clk_apb``
+       cycle longer; both stay within the bounds of section Registers in a simulation without
+       a late synchronizer resolution.
 
 The draw with seed 5 left nine survivors. Three are of the classes argued above: the pair
 register's ``record_start`` condition stuck or inverted for ``neg_mean_y_slot`` and ``r_slot``,

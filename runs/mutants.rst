@@ -1,6 +1,99 @@
 Mutant draws
 ============
 
+Draws on release 1.4
+--------------------
+
+Release 1.4's configuration (``signoff/bru_eco2.toml``) mutates the twice-patched RTL in
+``build/eco2/src`` and runs its twelve bench runs and the extra bench of its four new runs. The
+default draw ran in eco2-record-2 and release-11 (commit 65bf574). Seeds 5, 9, 17 and 23, drawn on
+earlier releases, were drawn on release 1.4 at commit 96fe7ef with ``signoff run
+signoff/bru_eco2.toml -D variant=base --only mutants --seed N -j 4 --out build/so-eco2-mutants-N``
+(run eco2-mutants-1), before release 1.4 had extra cases of its own. Runs eco2-mutants-2 drew
+seed 17 and the default seed again at commit ec45aed, which lists ``tests/extra_eco2`` as a second
+extra bench (``--out build/so-eco2-xmutants-N``). Every draw passed both bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught, all modules
+     - caught, control
+     - survivors
+   * - default, eco2-record-2 (both floorplans)
+     - 26 of 30
+     - 18 of 20 (1 proved equivalent)
+     - 6, 12, 15, 24; 90, 92
+   * - seed 5, eco2-mutants-1, 474 s
+     - 28 of 30 (1 proved equivalent)
+     - 14 of 20 (1 proved equivalent)
+     - 12, 18; 92, 94, 98, 100, 106, 110
+   * - seed 9, eco2-mutants-1, 312 s
+     - 27 of 30 (1 proved equivalent)
+     - 20 of 20
+     - 13, 19, 27
+   * - seed 17, eco2-mutants-1, 433 s
+     - 26 of 30 (2 proved equivalent, 1 set aside)
+     - 19 of 20
+     - 5, 9, 11, 25; 102
+   * - seed 23, eco2-mutants-1, 452 s
+     - 29 of 30 (1 proved equivalent, 2 set aside)
+     - 18 of 20 (1 set aside)
+     - 0; 96, 110
+   * - seed 17 with ``tests/extra_eco2``, eco2-mutants-2, 473 s
+     - 27 of 30 (2 proved equivalent, 1 set aside); 26 by the bench alone
+     - 19 of 20
+     - 5, 9, 25; 102
+   * - default with ``tests/extra_eco2``, eco2-mutants-2, 494 s
+     - 26 of 30
+     - 18 of 20 (1 proved equivalent)
+     - 6, 12, 15, 24; 90, 92
+
+The default, seed 9 and seed 17 draws left the survivors of release 1.2's draws with the same
+seeds, with the same texts, apart from seed 17's mutant 11 (the sticky bit of the red forward
+color product held at 1). Release 1.2 caught it with ``tests/extra/product_tie``, whose records
+are release 1.2's and which release 1.4's configuration did not list. ``tests/extra_eco2`` holds
+the same three runs written by the same generator from release 1.4's model, which checks each
+aimed tile on that model; with it listed, mutant 11 is caught (eco2-mutants-2). Excerpt::
+
+  PASS  mutants      2 of 2 items passed, 473 s
+    note: all: 86.7% by the design's own bench alone, which is what binds at a release
+    note: survivor 5 (all): .../rtl/bru_lane_forward.sv:104: bit 28 of a constant inverted in 'transmittance_out <= 32'd0;' ...
+    note: survivor 9 (all): .../rtl/bru_regs.sv:213: '!status_acknowledge_apb' stuck at 1, in the logic of u_regs.status_clear
+    note: survivor 25 (all): .../rtl/bru_clock_gate.sv:8: u_gate_loader.enable stuck at 1 at pin ENA of u_gate_loader.u_cell
+    note: survivor 102 (control): .../rtl/bru_sequencer.sv:302: u_sequencer.drain[7] stuck at 0 in 'drain - 1'b1' ...
+
+The draws with seeds 5 and 23 mutate different expressions from release 1.2's, because the
+expressions of the changed RTL moved the draw. Each survivor was read against release 1.4's RTL:
+
+* seed 5, 12 (the overflow of dC never taken), 98 (the loader's target write enable outside an
+  accepted beat) and 100 (the acknowledge dropped from the take condition); seed 17, 5, 9 and
+  102; seed 23, 96: the mutants of release 1.2's draws, whose arguments in the testbench
+  reference and above were read again. Mutant 100's and 9's rest on the configuration and status
+  handshakes, which release 1.4 changed: ``config_hold`` still changes only at a launch, which
+  needs the request and the acknowledge low in the APB domain, and the status request data are
+  still read by the core only when it serves a request, so both arguments hold.
+* seed 5, 92 and 106: the pair register's ``record_start`` condition stuck at 1 for
+  ``neg_mean_y_slot`` and inverted for ``r_slot``, the class argued for ``index_slot`` (default
+  90). Inverted, the slot takes the record one cycle after the record start, from the pair
+  register, which still holds it, and before the slot is read.
+* seed 5, 94 and 110, and seed 23, 0: the clock-gate enable of replay bank 7 or checkpoint bank
+  11 held at 1, the class of default 12: only power and the idle test's macro probes show it.
+* seed 17, 25: the loader's clock gate held open through its enable, the change of default 24
+  through the other pin; the corrected argument of default 24 holds (run west-probe-2).
+* seed 5, 18: the lane clock inverted at the clock pin of checkpoint bank 6's gate. New; argued
+  in the testbench reference (each bank is accessed once in 16 cycles, so a macro clocked half a
+  cycle early with the same inputs gives the same words at every edge at which its bank
+  register samples it).
+* seed 23, 110: the acknowledge term of ``config_owed`` inverted, in release 1.4's new logic. New;
+  argued in the testbench reference (the level then falls once the transfer is launched, and the
+  copy waiting in the core keeps the loader from a header until the core holds the value, so
+  only the acceptance comes earlier, within the interface page's bounds).
+
+Neither new survivor has a test: no port sequence can show either within the behaviour that the
+interface page allows. Gate-level simulation with delays, which would show mutant 18, was not
+run on mutants.
+
 Draw on release 1.3 (spare layouts)
 -----------------------------------
 
@@ -194,7 +287,7 @@ survivors are in release 1.1 logic:
   margin is kept as designed.
 
 Seed 23, drawn after release-8 was started, and the cases it added
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A third seed, 23, was drawn with ``--seed 23 --out build/so-eco-mutants-23`` (``-j 3``, later
 ``-j 2``). Its first draw failed its bar with seven survivors, all in release 1.1 logic. Each
