@@ -40,9 +40,11 @@ eco2-bench-%: $(ECO2_SRC)/files.f
 	@$(ECO_BENCH_MAKE) bench-$* BENCH_BUILD=$(ECO2_BUILD)/bench $(ECO2_BENCH_VARS)
 
 # one run on the patched copy as it stands, for a fault that the sign-off plants in it; the copy
-# is not made again, which would take the fault out
+# is not made again, which would take the fault out. Runs share one bench build, so they take a
+# lock in turn when a caller starts several at once.
 eco2-planted-%:
-	@$(ECO_BENCH_MAKE) -o $(ECO2_SRC)/files.f bench-$* BENCH_BUILD=$(ECO2_BUILD)/planted $(ECO2_BENCH_VARS)
+	@mkdir -p $(ECO2_BUILD)
+	@flock $(ECO2_BUILD)/planted.lock $(ECO_BENCH_MAKE) -o $(ECO2_SRC)/files.f bench-$* BENCH_BUILD=$(ECO2_BUILD)/planted $(ECO2_BENCH_VARS)
 
 eco2-bench-idle-%: $(ECO2_SRC)/files.f
 	@$(ECO_BENCH_MAKE) bench-idle-$* IDLE_BUILD=$(ECO2_BUILD)/bench-idle $(ECO2_BENCH_VARS)

@@ -170,8 +170,11 @@ signoff-build-%:
 	$(MAKE) LANES=$(LANES) VARIANT=$* eco2-spares-handoff > $(BUILD)/handoff-$*.log 2>&1 || { tail -30 $(BUILD)/handoff-$*.log; exit 1; }
 	@tail -3 $(BUILD)/handoff-$*.log
 
+# The sign-off runs the planted faults' make commands itself: make's job-server settings are taken
+# out of its environment, so that those commands neither wait on this make's job tokens nor run
+# their goals in parallel.
 signoff-run-%:
-	$(SIGNOFF) run signoff/bru_eco2.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF) run signoff/bru_eco2.toml -D variant=$* -j $(SIGNOFF_RUN_JOBS) $(if $(filter $*,$(RECORD)),--record) $(if $(RELEASE),--release) \
 	    --out $(BUILD)/signoff/bru-eco2-$* > $(BUILD)/signoff-$*.log 2>&1; rc=$$?; tail -5 $(BUILD)/signoff-$*.log; exit $$rc
 
 # equivalence and scan shift of one spare layout
