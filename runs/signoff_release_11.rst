@@ -20,7 +20,10 @@ North: **SIGNOFF PASS**, 30 checks passed (``lock`` included), not applicable ``
 build of one planted fault (``eco2_owed_ends_at_acknowledge``) stalled for 23 minutes in the
 simulator's own build: its compile step waited on a pipe that no process would write again, with
 no CPU used. A line was written into that pipe by hand, the build went on, the run failed with
-``BENCH FAIL`` as it must, and all 26 faults were caught. Nothing of the check was changed.
+``BENCH FAIL`` as it must, and all 26 faults were caught. Nothing of the check was changed. The
+cause was found in release-12 (``runs/signoff_release_12.rst``): the sign-off ran the fault's make
+command with the job-server settings of the calling ``make -j 2``, and the pipe was that make's
+job-token pipe; commit 0c6198e takes those settings out of the sign-off's environment.
 
 Base: the first sign-off was killed by the kernel for want of memory at 13:28, after its gatesim check,
 while the CI run held memory beside both sign-offs. A second base sign-off was started alone in the same clone on the same build at 13:29
