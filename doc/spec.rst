@@ -508,7 +508,8 @@ Releases
    * - 1.4
      - ``CONTROL`` taken before the next header, core-register reads across a core reset, 1 - alpha
        exact in FP32, made as a new layout with the spare cells of 1.3
-     - 65bf574, release-11
+     - 65bf574, release-11; again at ff6ced7, release-13, with its extra cases in the sign-off
+       configuration
 
 Release 1.2 lets software see that a record with an infinite or NaN sum has left. The
 accumulator downstream adds such a record into the parameter gradients like any other, so a

@@ -86,3 +86,6 @@ eco2-record-2,north,layout of eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-
 release-11,north,release 1.4 candidate 65bf574 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-off deck; router 0),55233,64.8,"whole sign-off at the release bars: SIGNOFF PASS, 30 passed, faults 26 of 26; own layout checks PASS",signoff_release_11.rst
 release-11,base,release 1.4 candidate 65bf574 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+13.9 (func SS),0,+10.1,,0 (sign-off deck; router 0),55307,59.0,"whole sign-off at the release bars (second base run in the same clone; the first was killed for memory): SIGNOFF PASS, 30 passed, faults 26 of 26; own layout checks PASS",signoff_release_11.rst
 spares-tool-retry-3,base,layout rebuilt at 6d4a779 in a clean clone (make VARIANT=base spares),GDS,,,,,,,,"sign-off --only frozen under 1.6d: 7 of 7 items passed; cells_added 1290, cells_moved 0, nets_rerouted again 162 (the tie nets; pending tool row stays)",spares.rst
+release-13,base,release 1.4 at ff6ced7 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+13.9 (func SS),0,+10.1,,0 (sign-off deck; router 0),55307,59.0,"whole sign-off at the release bars, floorplans one after the other: SIGNOFF PASS, 30 passed, faults 27 of 27",signoff_release_13.rst
+release-13,north,release 1.4 at ff6ced7 rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-off deck; router 0),55233,64.8,"whole sign-off at the release bars, floorplans one after the other: SIGNOFF PASS, 30 passed, faults 27 of 27",signoff_release_13.rst
+release-12,north,release 1.4 candidate 992d4ad rebuilt from a clean clone; spare layout equal to eco2-layout-5,GDS,+5.3 (func SS),0,+11.4,,0 (sign-off deck; router 0),55233,64.8,"whole sign-off side by side: SIGNOFF FAIL, 29 passed, faults ERROR on two planted runs racing on one bench build (job server inherited); base killed for memory",signoff_release_12.rst
