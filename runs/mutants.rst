@@ -7,11 +7,12 @@ Draws on release 1.4
 Release 1.4's configuration (``signoff/bru_eco2.toml``) mutates the twice-patched RTL in
 ``build/eco2/src`` and runs its twelve bench runs and the extra bench of its four new runs. The
 default draw ran in eco2-record-2 and release-11 (commit 65bf574). Seeds 5, 9, 17 and 23, drawn on
-earlier releases, were drawn on release 1.4 at commit 96fe7ef with ``signoff run
-signoff/bru_eco2.toml -D variant=base --only mutants --seed N -j 4 --out build/so-eco2-mutants-N``
-(run eco2-mutants-1), before release 1.4 had extra cases of its own. Runs eco2-mutants-2 drew
-seed 17 and the default seed again at commit ec45aed, which lists ``tests/extra_eco2`` as a second
-extra bench (``--out build/so-eco2-xmutants-N``). Every draw passed both bars.
+earlier releases, were drawn on release 1.4 with ``signoff run signoff/bru_eco2.toml -D
+variant=base --only mutants --seed N -j 4 --out build/so-eco2-mutants-N`` (run eco2-mutants-1),
+before release 1.4 had extra cases of its own, on the working trees of 96fe7ef to 9c98a70, which
+differ only in documents and the probe's make target. Runs eco2-mutants-2 drew seed 17 and the
+default seed again on the working tree committed unchanged as ec45aed, which lists
+``tests/extra_eco2`` as a second extra bench (``--out build/so-eco2-xmutants-N``). Every draw passed both bars.
 
 .. list-table::
    :header-rows: 1

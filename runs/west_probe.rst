@@ -6,7 +6,8 @@ run that asserts them (section Tile stream: a header offered while it can be acc
 Registers: a ``CONTROL`` write that completes while a tile loads). It ran ``make eco2-west-probe``
 on the release 1.4 sources (RTL of commit 65bf574 with the patches of ``eco/`` and ``eco2/``),
 the bench with ``tests/probes/west_bounds.patch``, every one of the sixteen runs at ``LANES`` 1
-and 4, two-state simulation, 2 minutes 27 seconds. Every run ended in BENCH PASS. Excerpts of
+and 4, two-state simulation, 2 minutes 27 seconds, on the working tree committed unchanged as
+66dc32a; the same command at 5140548 gave the same figures. Every run ended in BENCH PASS. Excerpts of
 ``build/eco2-west-probe.log``.
 
 Header offered while it can be accepted
@@ -68,7 +69,8 @@ refused at every offset for 2,000 cycles, then taken after a write of 1.
 Loader clock gate held open
 ---------------------------
 
-Run west-probe-2 ran ``make eco2-west-probe PROBE_FAULT=tests/faults/idle_gate_open.patch``: the
+Run west-probe-2 ran ``make eco2-west-probe PROBE_FAULT=tests/faults/idle_gate_open.patch`` at
+5140548: the
 same measurement on a copy of the release 1.4 RTL whose loader clock gate is held open by its
 test pin, the change of mutant survivor 24 of the default draw. Every run at ``LANES`` 1 and 4
 ended in BENCH PASS, as in west-probe-1.
