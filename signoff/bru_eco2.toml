@@ -273,13 +273,14 @@ command = "make eco2-spares-check VARIANT=base"
 says = "FAIL  reach"
 needs = ["build/eco2/spares/base/final.def", "build/eco2/flow/base/final.def"]
 
-# the mends of functional ECO 2, each undone in a copy of the patched sources
-
+# release 1.4's extra cases held to their generator
 [[fault]]
 name = "eco2_extra_case_changed"
 patch = "tests/faults/eco2_extra_case_changed.patch"
 command = "make eco2-extra-cases-check"
 says = "extra cases differ from their generator"
+
+# the mends of functional ECO 2, each undone in a copy of the patched sources
 
 [[fault]]
 name = "eco2_header_while_owed"
